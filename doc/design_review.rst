@@ -1,0 +1,197 @@
+Dunakeszi-SOE design review
+===========================
+
+The plan of the block was checked for faults in normal operation, at its
+limits, on errors and at mode changes, and its budgets were recomputed.
+Every finding was shown with a concrete failing case. Findings R1 to R9
+come from that check, and C1 to C4 from a later reading of the plan. Each
+fix is part of the specification. The bench runs named below are
+``workload``, ``reset_core``, ``reset_link``, ``reset_ring``,
+``swap_latency``, ``swap_offsets``, ``force_tables``, ``force_latency``,
+``credit_starve``, ``ring`` and ``rate_switch``. None of them has been run
+yet, and neither have the flow runs.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 4 6 30 30 22 8
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - R1
+     - high
+     - The replicas loaded from a swap-strobe register behind the AND of
+       the synchronized acknowledgments, the ``st_ack`` inputs had 0.94 ns
+       from their pins, and the swap waited for the readout drain after
+       the acknowledgments. An incompressible frame (576 flits) behind a
+       full active half put the swap about 355 core cycles after the last
+       acknowledgment in FULL. With no drain left, a metastable first
+       sample still gave 6 edges.
+     - The requests rise only after readout has issued its last standby
+       read and while the force receiver is between packets. The replicas
+       load straight from the AND, and the synchronizers sit beside the
+       north pins with a 0.30 ns bound. The swap edge is the replica load,
+       less than 4 cycles plus 0.32 ns after the pin.
+     - ``swap_latency``, with the last acknowledgment swept across a core
+       period in FULL and REDUCED and one case with readout still
+       draining, on RTL and on the routed netlist. Sign-off timing,
+       max-delay item for ``st_ack``.
+     - not run
+   * - R2
+     - high
+     - A 256-entry force packet takes 514 ns in REDUCED, while a
+       compressible frame swaps every 320 ns. A swap after entry 99 made a
+       table live with new entries 0 to 99 and old entries 100 to 255, and
+       the rest of the packet then overwrote the live table.
+     - The requests rise only between force packets, and no force packet
+       starts while a request is up.
+     - ``force_tables``, back-to-back full tables at the fastest swap rate
+       in FULL and REDUCED, with each frame's force output checked as one
+       whole table.
+     - not run
+   * - R3
+     - high
+     - With ``pi_valid`` held high through a swap, the assembler's write
+       register loaded word 200 at the replica edge with the old pointer
+       and wrote it into the new half. One word was lost and a stale word
+       was sent later. The read muxes switched with the macros, so reads
+       and strobes in flight returned data of the other half.
+     - Every access carries the half bit taken at issue, and each read mux
+       uses the delayed half bit of its access. Pointer reset, word-count
+       capture and readout start happen on the swap edge. Writes and reads
+       of one store pass the same number of registers to the macro.
+     - ``swap_offsets``, with writes, reads and strobes at every offset
+       from 6 cycles before to 2 cycles after the swap edge, each word and
+       vector checked against the model.
+     - not run
+   * - R4
+     - high
+     - With 13 flits written to and 8 read from the 8-entry egress FIFO, a
+       ``link_rst_n`` pulse reset only the read side. The link side then
+       saw 13 flits and sent stale and repeated ones, the core side read a
+       two-bit Gray jump and overran, and a credit counter showed 3 extra
+       credits. A core reset alone left ``lk_rx_ready`` high while the
+       force parser was in reset.
+     - Both sides of both FIFOs and the core side of the credit logic are
+       in a joint reset of the core and link domains. ``lk_rx_ready`` stays
+       low until both sides are released. Credits stay consistent with the
+       adapter, and the packet in progress is dropped.
+     - ``reset_core``, ``reset_link`` and ``reset_ring``, each reset alone
+       with 5 flits queued, a host packet half received and credits in use,
+       and a transfer in the first cycle after release.
+     - not run
+   * - R5
+     - high
+     - Each branch enabled on its own select and the inverse of the other
+       branch's synchronized enable. ``clk_sel`` rising at 5.000 ns and
+       falling at 7.500 ns opened both gates and gave a 59 ps low phase on
+       ``clk_core``, and down to 3.4 ps at other phase offsets.
+     - A turn passes between the branches. Only the holder reads the
+       select, it closes its gate before passing the turn, and a branch
+       opens only after receiving it.
+     - ``rate_switch`` with the phase monitor, the ``clk_sel`` return swept
+       in 10 ps steps over 4 ns at several PLL phase offsets, on RTL and on
+       the routed netlist. Every phase must be at least 470 ps and the two
+       enables never high together.
+     - not run
+   * - R6
+     - medium
+     - An ICG followed by an OR2 delays the falling edge by 4 to 10 ps more
+       than the rising edge at SS and TT. The ``clk_core`` low phase in
+       steady FULL was 462 to 468 ps, which no zero-delay run can show.
+     - The gated clocks are combined by matched SLVT inverters and a NAND2,
+       with at most 1.5 ps of duty error from the PLL pins to the mux
+       output. Every functional mode sets a 0.470 ns minimum pulse width
+       on the mux output.
+     - Sign-off timing, pulse-width item at the mux output at SS, TT and FF
+       in FULL and REDUCED.
+     - not run
+   * - R7
+     - high
+     - From a root at the southwest corner, the port driver, the mux chain
+       and a test mux took about 115 ps. A tree built from a sink centroid
+       in the east needed about 340 um of wire to the far sinks with a
+       gated level on top. The insertion came to 420 to 460 ps against
+       350 ps, and the gated branches were the ones estimated at 84 ps of
+       skew.
+     - 80 ps through the mux and 260 ps below the root, SLVT clock cells,
+       a hand-placed M6 and M7 trunk with double width and spacing along
+       the middle band, clock gates as leaf drivers with every gated net
+       given as a clock net, core registers within about 250 um of the
+       root, and the macro clocks 50 ps early on the register tree.
+     - Trial placement with the trial clock tree (runs/), insertion and
+       skew of ``clk_core`` at SS and FF in FULL and REDUCED measured by
+       the project's clock insertion script, and again on the routed
+       database.
+     - not run
+   * - R8
+     - medium
+     - A separate address register made the force latency 6 cycles at the
+       pins and 7 in the emulator's registers. It left no room for a
+       transport register on the 110 um route from the mask channel.
+     - The registered strobe is the macro chip enable, with the address
+       held in the read pointer, which gives exactly 5 cycles at the pins.
+     - ``force_latency``, counted at the pins on RTL and on the routed
+       netlist.
+     - not run
+   * - R9
+     - medium
+     - The unit table adds to 43,000 cells. Five hold buffers at each of
+       the 848 macro inputs, about 1,600 scan hold buffers and a 450-cell
+       clock tree bring 2 lanes to about 49,000 placed instances.
+     - The estimate counts them. The macro clocks run early to remove most
+       macro hold buffers, and the lane count and die are set from a trial
+       placement with a trial clock tree and hold repair.
+     - Trial placement (runs/), instance count and utilization against
+       46,000 and 54%.
+     - not run
+   * - C1
+     - high
+     - ``clk_core`` is made inside the block, and no port gave it to the
+       neighbours on ``pi_`` and ``fb_``. Two independent muxes fed by the
+       same PLL outputs and ``clk_sel`` can finish a switch one edge apart,
+       so a probe word or a force vector is lost or taken twice.
+     - ``clk_core`` after its test mux is driven out on ``clk_core_out``,
+       and the neighbours clock their ports from it.
+     - ``rate_switch``, with the bench's neighbours clocked from
+       ``clk_core_out`` and no lost or duplicated word allowed.
+     - not run
+   * - C2
+     - high
+     - Resetting the core's credit counters on a core reset gives the core
+       8 credits per VC while the adapter still holds flits, so the
+       adapter's buffers overflow. Keeping them while the egress FIFO is
+       flushed loses the credits of the dropped flits, so the VC starves.
+     - The link side keeps per-VC counts of sent flits and returned
+       credits that only ``link_rst_n`` clears. The core reloads its count
+       of pushed flits from the sent count while its side is in reset.
+     - ``reset_core`` with credits in use on every VC, and
+       ``credit_starve``.
+     - not run
+   * - C3
+     - high
+     - A second force table could overwrite a committed shadow table before
+       it was used. A swap without a new table made an old or never-written
+       table active again.
+     - Each force half has a count and a full flag. A committed table sets
+       the shadow half full and no further packet starts. A half's count is
+       cleared when it becomes shadow, so a swap without a new table
+       activates an empty table.
+     - ``force_tables``, with tables arriving both faster and slower than
+       the swaps.
+     - not run
+   * - C4
+     - high
+     - After a core reset the rest of a host packet was parsed as a new
+       packet. After a link reset alone the parser stayed inside a packet.
+       A packet cut in egress by a reset left the adapter without a
+       trailer.
+     - The link side keeps an open-packet flag for ``lk_rx`` and discards
+       flits through the next ``lk_rx_last``. The parser is in the joint
+       reset. A cut egress packet is closed by an abort flit on ``lk_tx``.
+     - ``reset_core`` and ``reset_link``, each with a host packet half
+       received and an egress packet half sent.
+     - not run

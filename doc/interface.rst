@@ -1,0 +1,539 @@
+Dunakeszi-SOE interface
+=======================
+
+The block ``soe`` is seen through its ports and through the registers that
+it serves on the chip's register ring. The formats and rules behind the
+traffic are in the specification (Dunakeszi-SOE specification).
+
+Ports
+-----
+
+All ports are single-bit or packed vectors. The edge is the side of the
+block's outline on which the pins are placed.
+
+.. list-table:: Clocks, resets and mode
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - clock
+     - description
+   * - ``pll_hi``
+     - in
+     - 1
+     - south, at the keep-out
+     - 
+     - PLL output 0, 1.06 GHz, core source in FULL
+   * - ``pll_lo``
+     - in
+     - 1
+     - south, at the keep-out
+     - 
+     - PLL output 1, 800 MHz, core source in REDUCED
+   * - ``clk_sel``
+     - in
+     - 1
+     - west, above the keep-out
+     - asynchronous
+     - 0 selects ``pll_hi``, 1 selects ``pll_lo``
+   * - ``clk_core_out``
+     - out
+     - 1
+     - west
+     - 
+     - ``clk_core`` after its test mux, for the neighbours on ``pi_`` and ``fb_``
+   * - ``clk_link``
+     - in
+     - 1
+     - east
+     - 
+     - link adapter clock
+   * - ``clk_ring``
+     - in
+     - 1
+     - north
+     - 
+     - register ring clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - north
+     - asynchronous
+     - core domain reset, active low
+   * - ``link_rst_n``
+     - in
+     - 1
+     - north
+     - asynchronous
+     - link domain reset, active low
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - north
+     - asynchronous
+     - ring domain reset, active low
+
+.. list-table:: Probe ingress and force bus (west)
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``pi_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - probe word offered
+   * - ``pi_ready``
+     - out
+     - 1
+     - ``clk_core``
+     - probe word accepted at an edge where both are high
+   * - ``pi_data``
+     - in
+     - 256
+     - ``clk_core``
+     - probe word, stamp in bits 255:224
+   * - ``fb_capture``
+     - in
+     - 1
+     - ``clk_core``
+     - capture strobe, one force vector per cycle high
+   * - ``fb_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - force vector valid, one cycle per strobe
+   * - ``fb_value``
+     - out
+     - 64
+     - ``clk_core``
+     - force values, zero when ``fb_valid`` is low
+   * - ``fb_mask``
+     - out
+     - 64
+     - ``clk_core``
+     - force masks, zero when ``fb_valid`` is low
+
+.. list-table:: Link adapter (east)
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``lk_tx_valid``
+     - out
+     - 1
+     - ``clk_link``
+     - egress flit valid
+   * - ``lk_tx_last``
+     - out
+     - 1
+     - ``clk_link``
+     - last flit of a packet
+   * - ``lk_tx_vc``
+     - out
+     - 3
+     - ``clk_link``
+     - VC of the flit
+   * - ``lk_tx_data``
+     - out
+     - 128
+     - ``clk_link``
+     - flit
+   * - ``lk_cr_valid``
+     - in
+     - 1
+     - ``clk_link``
+     - one credit returned
+   * - ``lk_cr_vc``
+     - in
+     - 3
+     - ``clk_link``
+     - VC of the returned credit
+   * - ``lk_rx_valid``
+     - in
+     - 1
+     - ``clk_link``
+     - host flit offered
+   * - ``lk_rx_ready``
+     - out
+     - 1
+     - ``clk_link``
+     - host flit accepted at an edge where both are high
+   * - ``lk_rx_last``
+     - in
+     - 1
+     - ``clk_link``
+     - last flit of a host packet
+   * - ``lk_rx_data``
+     - in
+     - 128
+     - ``clk_link``
+     - host flit
+
+.. list-table:: Register ring, stop handshake and scan (north)
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``rg_in_valid``
+     - in
+     - 1
+     - ``clk_ring``
+     - ring byte valid
+   * - ``rg_in_data``
+     - in
+     - 8
+     - ``clk_ring``
+     - ring byte
+   * - ``rg_out_valid``
+     - out
+     - 1
+     - ``clk_ring``
+     - forwarded ring byte valid
+   * - ``rg_out_data``
+     - out
+     - 8
+     - ``clk_ring``
+     - forwarded ring byte
+   * - ``st_req``
+     - out
+     - 8
+     - ``clk_core``
+     - stop request per emulated clock domain
+   * - ``st_ack``
+     - in
+     - 8
+     - asynchronous
+     - stop acknowledgment per domain
+   * - ``scan_clk``
+     - in
+     - 1
+     - 
+     - scan shift clock, SHIFT only
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan_clk``
+     - scan shift enable, also the clock gates' test enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - selects ``scan_clk`` on every root and bypasses reset synchronizers
+   * - ``scan_in``
+     - in
+     - 8
+     - ``scan_clk``
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - ``scan_clk``
+     - chain outputs, low in the RTL until the chains are stitched
+
+Register ring
+-------------
+
+Ring frames
+~~~~~~~~~~~
+
+The ring carries one byte per ``clk_ring`` cycle. Every byte received on
+``rg_in_valid`` and ``rg_in_data`` is sent on ``rg_out_valid`` and
+``rg_out_data`` one ``clk_ring`` cycle later, changed only as the node rules
+below say. A frame is six bytes on consecutive cycles. Frames may follow each
+other without a gap, and the seventh consecutive valid byte is then byte 0
+of the next frame.
+
+.. list-table:: Ring frame
+   :header-rows: 1
+
+   * - byte
+     - bits
+     - field
+   * - 0
+     - 7:6
+     - operation: 0 write, 1 read, 2 write done, 3 read done
+   * - 0
+     - 5:0
+     - hop count
+   * - 1
+     - 7:0
+     - register address
+   * - 2 to 5
+     - 7:0
+     - data, least significant byte first (byte 2 holds bits 7:0)
+
+.. list-table:: Node rules
+   :header-rows: 1
+
+   * - frame received
+     - hop count
+     - action
+     - frame forwarded
+   * - write
+     - 0
+     - the register is written when byte 5 arrives
+     - write done, bytes 1 to 5 unchanged
+   * - read
+     - 0
+     - none
+     - read done, bytes 2 to 5 replaced by the register's value
+   * - write or read
+     - 1 to 63
+     - none
+     - the same operation with the hop count less one
+   * - write done or read done
+     - any
+     - none
+     - unchanged
+
+A write to a read-only or unused address is forwarded as write done and has
+no effect. A read of an unused address returns zero. A write takes effect on
+the ring side when its byte 5 arrives. A read in any later frame returns the
+new value.
+
+A cycle with ``rg_in_valid`` low ends a partial frame. Its bytes are
+forwarded with the same changes as those of a whole frame, because byte 0
+leaves the node before the end of the frame is known. A write in a partial
+frame is not executed. While ``ring_rst_n`` holds the ring side in reset,
+received bytes are dropped and ``rg_out_valid`` is low.
+
+Registers
+~~~~~~~~~
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+     - field
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x50E0_0102 at 2 lanes
+     - 31:8
+     - block identifier, 0x50E001
+   * -
+     -
+     -
+     -
+     - 7:0
+     - ``LANES``
+   * - 0x01
+     - ``CTRL``
+     - RW
+     - 0x0000_0001
+     - 0
+     - enable, ingress accepts probe words while set
+   * - 0x02
+     - ``FRAME``
+     - RW
+     - 0x0000_0100
+     - 8:0
+     - ``FRAME_WORDS``, words per frame
+   * - 0x03
+     - ``STOP_MASK``
+     - RW
+     - 0x0000_00FF
+     - 7:0
+     - bit ``i`` enables ``st_req[i]`` and ``st_ack[i]`` at a swap
+   * - 0x04
+     - ``VC_MASK``
+     - RW
+     - 0x0000_00FF
+     - 7:0
+     - bit ``v`` enables VC ``v``
+   * - 0x10
+     - ``STATUS``
+     - RO
+     - 0
+     - 15:0
+     - frame number of the frame that went to readout at the last swap,
+       0 before the first swap
+   * -
+     -
+     -
+     -
+     - 16
+     - shadow force half full
+   * -
+     -
+     -
+     -
+     - 25:17
+     - active force count, 0 to 256
+   * - 0x11
+     - ``SWAPS``
+     - RO
+     - 0
+     - 31:0
+     - swap edges since the core reset, wrapping
+   * - 0x12
+     - ``STAMP_ERRORS``
+     - RO
+     - 0
+     - 15:0
+     - probe words that failed the stamp check, saturating
+   * - 0x13
+     - ``FORCE_DROPS``
+     - RO
+     - 0
+     - 15:0
+     - force packets dropped, saturating
+
+Bits not listed read as zero and ignore writes. ``FRAME`` reads back the nine
+bits as written, and the core takes 0 as 1 and values above 256 as 256. The
+RW registers are reset by ``ring_rst_n``. The RO fields are core state and
+are reset by ``core_rst_n``. Their ring-side copy is reset by ``ring_rst_n``
+and reads zero until the next copy lands.
+
+A written value is used by the core from a core edge at most 4 ring cycles
+plus 4 core cycles after byte 5 of the write frame leaves the node. The RW
+registers reach the core as one set, so every value written before that
+point takes effect at the same core edge. An RO value returned by a read is
+at most 4 ring cycles plus 4 core cycles old.
+
+Collisions
+----------
+
+Each case below gives the outcome at the ports where two requests meet on
+one address or resource. The outcomes follow from the rules of the
+specification.
+
+Writes and reads around the swap edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Probe words are written to the active half and read from the standby half.
+Every access keeps the half bit with which it was issued, and accesses reach
+each macro in the order in which they were issued. The assembler reports a
+complete frame only after issuing its last write, and readout starts on the
+new standby half at the swap edge, so readout returns every word of the
+frame. Readout issues its last read of the drained half before the swap
+edge, and the assembler starts writing that half at the swap edge, so the
+last read returns the old word.
+
+At the pins, accepted words fill frames in order. A word accepted after the
+last word of a frame is held at ingress and becomes word 0 of the next frame.
+No probe word is lost, repeated or sent in another frame, whatever the
+offset of ``pi_valid`` from the swap edge.
+
+Host writes and force reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Host entries are written to the shadow half, and capture strobes read the
+active half. The two halves change role only at the swap edge, and the swap
+requests rise only between force packets, so no shadow write is in flight at
+the swap edge. A committed table therefore becomes active whole, and a
+strobe never reads a partly written table. While the shadow half is full,
+the next force packet waits in the host FIFO, and ``lk_rx_ready`` falls when
+that FIFO fills. A swap with no new committed table makes an empty table
+active, and every strobe then gives ``fb_valid`` high with value and mask
+zero.
+
+Capture strobe in the swap cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A strobe high at the pin in the cycle that ends at the swap edge is
+registered at the swap edge and reads entry 0 of the new active half. A
+strobe one cycle earlier is registered one edge before the swap edge and
+reads the old active half at its read pointer. Its advance of the pointer is
+overridden by the return to entry 0. Every strobe gives exactly one force
+vector, and the strobes from the swap edge on read the new table from entry
+0 with no entry skipped.
+
+Credit return and credit use on one VC
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the link side, a flit sent on ``lk_tx`` and a credit returned on
+``lk_cr`` for the same VC at the same ``clk_link`` edge are both counted,
+and their order is free. On the core side, a push in the cycle in which a
+returned credit arrives through the synchronizer is decided on the count
+before that edge, and the returned credit can be used from the next cycle.
+No credit is lost or counted twice, and no VC ever has more than 8 flits at
+the adapter. The block does not check a return on a VC with no flit
+outstanding. Such a return is an adapter error, and it leaves the count of
+that VC wrong until the next link reset.
+
+Ring write and the core's use of the register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A read on the ring returns a written value at once, while the core uses it
+from the edge at which the copy lands. Before that edge the core uses the
+whole old set, and from it the whole new set.
+
+.. list-table:: Effect of a new value in the core
+   :header-rows: 1
+
+   * - register
+     - effect
+   * - ``CTRL``
+     - ``pi_ready`` falls once a cleared enable reaches the core. Words
+       accepted until then are stored.
+   * - ``FRAME``
+     - Applies to the frame in progress. A value at or below the words
+       already written completes the frame at once. A larger value after the
+       frame is complete takes effect with the next frame.
+   * - ``STOP_MASK``
+     - Sampled when the requests rise. A change while requests are up
+       applies to the next swap.
+   * - ``VC_MASK``
+     - Applies at the next packet header. A packet in progress keeps its VC
+       to the trailer, also if that VC's bit is cleared.
+
+``clk_sel`` during a switch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the branch that holds the turn reads ``clk_sel``. A change during a
+switch is acted on after the turn has arrived. The two gates are never open
+together, ``clk_core`` stays low while the turn is between the branches, and
+every phase is a whole PLL phase of at least 470 ps. After the last change,
+``clk_core`` runs from the branch that ``clk_sel`` names within 5 cycles of
+the old source plus 5 cycles of the new one. The neighbours on ``pi_`` and
+``fb_`` use ``clk_core_out``, so both ends of those ports see the same edges
+through a switch and no word is lost or duplicated. While ``core_rst_n`` is
+low the mux runs from ``pll_hi`` and ignores ``clk_sel``, and after release
+it switches to ``pll_lo`` if ``clk_sel`` is high.
+
+Core reset and a ring write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The write is executed and forwarded as write done, because the ring side is
+not in reset. The copy to the core keeps running through the core reset, and
+the core uses the new value from its first cycle after release, or from the
+landing of the copy if that is later. RO fields read during the core reset
+return their reset values once the copy has landed.
+
+``lk_cr`` during a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Returns are counted by link-side counters that only ``link_rst_n`` clears,
+so a return during a core reset is kept. At release the core reloads its
+count of pushed flits from the link side's count of sent flits, which
+includes an abort flit sent for a cut packet. Each VC then has 8 credits
+less the flits still at the adapter. During a link reset the adapter is
+reset too. Returns are not counted then, and every VC has 8 credits after
+release.
+
+``lk_rx`` during a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``lk_rx_ready`` is low until both sides of the host receive joint reset are
+released. If a host packet was open on ``lk_rx`` when the core reset was
+asserted, its remaining flits are then accepted and discarded through the
+next ``lk_rx_last``, and the packet after it is parsed as a new packet. The
+table of the cut packet is dropped. After a link reset alone no packet is
+open, because the adapter is reset with the link.

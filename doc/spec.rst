@@ -1,0 +1,1008 @@
+Dunakeszi-SOE specification
+===========================
+
+Dunakeszi-SOE is the probe scan-out and force engine of an emulator debug
+interface chip. It takes 256-bit stamped probe words from the emulator
+array's receive block, stores one frame while the previous frame is read out,
+compresses each word against its predecessor and sends the result to the link
+adapter as 128-bit flits on eight credited virtual channels (VCs). In the
+other direction it stores force values and masks sent by the host and drives
+them onto the force bus on each capture strobe. A swap controller stops up to
+eight emulated clock domains and exchanges the probe and force banks on one
+core clock edge. Configuration and status use the chip's daisy-chained
+register ring. The chip contains four engines.
+
+The block is one flat level, ``soe``, implemented in ASAP7 with eight SRAM
+macros and about 46,000 standard-cell instances. Ports and registers are
+listed in the interface description (Dunakeszi-SOE interface,
+all sections), which is the reference for verification.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - FULL
+     - REDUCED
+     - SHIFT
+   * - ``pll_hi``
+     - input, PLL output 0
+     - 943.4 ps (1.06 GHz)
+     - 943.4 ps
+     - runs, unused
+   * - ``pll_lo``
+     - input, PLL output 1
+     - 1250 ps (800 MHz)
+     - 1250 ps
+     - runs, unused
+   * - ``clk_core``
+     - glitch-free mux output
+     - from ``pll_hi``
+     - from ``pll_lo``
+     - ``scan_clk``
+   * - ``clk_link``
+     - input from the link adapter
+     - 1000 ps
+     - 2000 ps
+     - ``scan_clk``
+   * - ``clk_ring``
+     - input from the register ring
+     - 10 ns
+     - 10 ns
+     - ``scan_clk``
+   * - ``scan_clk``
+     - input
+     - not used
+     - not used
+     - 10 ns
+
+All clocks are asynchronous to each other. ``clk_sel`` low selects
+``pll_hi`` (FULL) and ``clk_sel`` high selects ``pll_lo`` (REDUCED).
+``clk_sel`` is asynchronous and can change at any time, also during a
+switch. The link adapter changes ``clk_link`` between 1.0 GHz and 500 MHz on
+its own; the block makes no assumption about the ratio of ``clk_link`` to
+``clk_core``.
+
+Glitch-free clock mux
+~~~~~~~~~~~~~~~~~~~~~
+
+The mux has one branch per PLL output. Each branch has an ICG cell, and the
+two gated clocks are combined by an inverter on each branch and a NAND2, all
+SLVT. A turn passes between the branches, and exactly one branch holds it.
+Only the holder reads ``clk_sel`` (through a two-flop synchronizer in its
+own domain). When the synchronized select no longer names the holder, the
+holder drops its gate enable on its own falling edge, so the gate closes
+before the next rising edge, and then passes the turn. The turn reaches the
+other branch through a two-stage synchronizer clocked on that branch's
+falling edge. A branch opens its gate only after it has received the turn,
+and hands the turn straight back without opening if ``clk_sel`` has already
+returned to the other branch. The two gates are therefore never open at the
+same time, whatever ``clk_sel`` does.
+
+While the turn is between the branches, both gates are closed and
+``clk_core`` stays low. Once ``clk_sel`` has stopped changing, ``clk_core``
+runs from the branch it names within 5 cycles of the old source plus 5
+cycles of the new source. Every ``clk_core`` high and low phase is a whole
+phase of one PLL output, so no phase is shorter than 470 ps (see Clocking
+and timing budgets).
+
+The mux has its own reset synchronizers on ``pll_hi`` and ``pll_lo``, driven
+from ``core_rst_n``. In reset the ``pll_hi`` branch holds the turn with its
+gate open and the ``pll_lo`` branch is closed, so ``clk_core`` runs while the
+core domain is held in reset. Asserting ``core_rst_n`` while the ``pll_lo``
+branch is open can give one short ``clk_core`` phase, because the two
+branches leave their state at unrelated times. Nothing in the core domain is
+out of reset then.
+
+A plain test mux on each of the three roots (``clk_core``, ``clk_link``,
+``clk_ring``) selects ``scan_clk`` when ``scan_mode`` is high. The
+``clk_core`` root after its test mux is also driven out on ``clk_core_out``,
+so that the receive block and the force consumer clock their ports from the
+same clock as the engine.
+
+Resets
+~~~~~~
+
+Each domain has an active-low reset input (``core_rst_n``, ``link_rst_n``,
+``ring_rst_n``), asserted asynchronously and released through a two-stage
+reset synchronizer in its domain. ``scan_mode`` bypasses the synchronizers
+and passes the pin. Datapath registers have no reset. Control registers are
+reset synchronously from the synchronized reset, because no ASAP7 scan
+flip-flop has an asynchronous clear.
+
+The egress FIFO, the host FIFO and the core side of the credit logic are in
+a joint reset. A joint reset is asserted when either ``core_rst_n`` or
+``link_rst_n`` is low and is released through a synchronizer on each side.
+This avoids one side of a Gray-pointer FIFO keeping its pointer while the
+other returns to zero.
+
+.. list-table:: Effect of a reset of one domain alone
+   :header-rows: 1
+
+   * - traffic
+     - ``core_rst_n`` alone
+     - ``link_rst_n`` alone
+     - ``ring_rst_n`` alone
+   * - probe ingress
+     - ``pi_ready`` low in reset; both frame halves are emptied; accepts
+       again in the first cycle after release
+     - unaffected
+     - unaffected
+   * - readout and egress
+     - lanes, packetizer and both FIFO sides cleared; the link side
+       terminates a cut packet (see below)
+     - frame being read out is abandoned (readout reports drained); lanes,
+       packetizer and both FIFO sides cleared; the adapter is reset with
+       the link, so no packet is open
+     - unaffected
+   * - credits
+     - per-VC sent and returned counts in ``clk_link`` are kept; the core
+       reloads its count of pushed flits from the sent count
+     - all counts return to zero together with the adapter's buffers
+     - unaffected
+   * - host receive
+     - both FIFO sides and the force parser cleared; ``lk_rx_ready`` low
+       until both joint-reset sides are released; the rest of a packet that
+       was open on ``lk_rx`` is discarded through ``lk_rx_last``
+     - both FIFO sides and the force parser cleared; a partly received
+       table is dropped
+     - unaffected
+   * - force store and force bus
+     - both tables emptied (counts zero); ``fb_valid`` low; capture strobes
+       in reset are ignored
+     - the shadow table being written is dropped; the active table and the
+       force bus are unaffected
+     - unaffected
+   * - swap handshake
+     - ``st_req`` low; a swap in progress is abandoned
+     - unaffected
+     - unaffected
+   * - register ring
+     - the core's copy of the configuration is kept current through the
+       reset, so the core uses the ring-side values from the first cycle
+       after release
+     - unaffected
+     - registers return to their reset values, which reach the core; ring
+       frames in flight are lost
+
+Credits across a core reset. The link side counts, for each VC, the flits
+sent on ``lk_tx`` and the credits returned on ``lk_cr`` in free-running
+4-bit counters that only ``link_rst_n`` clears, because only a link reset
+also clears the adapter's buffers. The core side counts the flits it pushes
+into the egress FIFO. While the core side of the credit logic is in its
+joint reset, its pushed count is loaded from the synchronized sent count,
+because the FIFO is empty then. A VC has a credit while pushed minus
+returned, modulo 16, is below 8. Credits returned during a core reset are
+therefore kept, and flits dropped from the egress FIFO never held a credit
+at the adapter.
+
+Cut packets. The link side keeps an open-packet flag and the VC of the
+packet it is sending, cleared only by ``link_rst_n``. When a joint reset
+clears the egress FIFO while a packet is open, the link side sends one abort
+flit on that VC as soon as it has a credit for it: ``lk_tx_last`` high and
+all data bits one. A valid trailer flit has data bits 127 to 32 zero, so the
+adapter recognises the packet as bad. The core side of the credit logic stays
+in its joint reset until the abort flit has been sent, so the reloaded count
+includes it. Likewise the link side keeps an open-packet flag for ``lk_rx``,
+cleared only by ``link_rst_n``; after a core reset it accepts and discards
+flits through the next ``lk_rx_last``.
+
+No port accepts a transfer while the logic behind it is in reset:
+``pi_ready`` and ``lk_rx_ready`` are low, capture strobes are ignored,
+``lk_cr`` returns are counted by link-side logic that is out of reset
+whenever ``link_rst_n`` is high, and ring bytes pass only when
+``ring_rst_n`` is high.
+
+Probe path
+----------
+
+Probe words
+~~~~~~~~~~~
+
+A probe word has 256 bits. Bits 255 to 224 are the stamp, the emulator cycle
+in which the word was captured. Bits 223 to 0 are probe data. Byte ``i`` of a
+word is bits ``8i+7`` to ``8i``.
+
+Ingress and frames
+~~~~~~~~~~~~~~~~~~
+
+A word is transferred at a ``clk_core`` edge at which ``pi_valid`` and
+``pi_ready`` are both high at the pins. ``pi_ready`` is a register output.
+Ingress holds a two-entry skid buffer, so it takes one word in every core
+cycle while the active half has room. The assembler writes word ``n`` of the
+frame to address ``n`` of the active half. A frame is complete when its word
+count reaches ``FRAME_WORDS`` (1 to 256, register ``FRAME``); the count is
+compared with greater-or-equal, so lowering ``FRAME_WORDS`` during a frame
+ends that frame. A complete frame stays complete until the swap edge, also
+when ``FRAME_WORDS`` is raised again, and ``pi_ready`` stays low until then.
+``CTRL.enable`` low also holds ``pi_ready`` low. The assembler reports
+``frame_done`` only after it has issued the last write of the frame.
+
+Stamp check. Within a frame, each word's stamp minus the previous word's
+stamp, modulo 2^32, must lie between 1 and 2^31-1. A word that fails is
+still stored, and the saturating 16-bit count ``STAMP_ERRORS`` is
+incremented. The first word of each frame is not checked.
+
+Readout and compaction
+~~~~~~~~~~~~~~~~~~~~~~
+
+Readout reads the standby half from address 0 to its word count minus one,
+one word per core cycle at most. Word 0 is XORed with zero and every later
+word with the word before it. The byte map has bit ``i`` set when byte ``i``
+of the XOR result is nonzero. Word ``n`` goes to lane ``n mod LANES``. A lane
+emits a record for each word: the 4-byte map (byte 0 holds map bits 7 to 0)
+followed by the nonzero bytes in ascending byte order. A record is 4 to 36
+bytes, so an incompressible word costs 36 bytes (2.25 flits).
+
+Packets
+~~~~~~~
+
+A lane groups its words into packets of up to ``WORDS_PER_PACKET`` = 8 of its
+own words; the last packet of a frame may be shorter, and a lane with no
+words in a frame sends nothing. Lane ``l`` sends word indices ``f``,
+``f+LANES``, ``f+2 LANES`` and so on. A packet is a header flit, the payload
+flits and a trailer flit, all on one VC. The records of the packet are
+packed back to back into payload flits, stream byte ``k`` at flit ``k/16``
+bits ``8(k mod 16)+7`` to ``8(k mod 16)``; the last payload flit is padded
+with zero bytes.
+
+.. list-table:: Header flit
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 7:0
+     - type, 0x50
+   * - 15:8
+     - lane
+   * - 31:16
+     - frame number
+   * - 39:32
+     - first word index
+   * - 47:40
+     - word count, 1 to 8
+   * - 55:48
+     - ``LANES``
+   * - 127:56
+     - zero
+
+The trailer flit carries the CRC-32 in bits 31 to 0 and zero in bits 127 to
+32. It is the only flit with ``lk_tx_last`` high. The CRC is the IEEE 802.3
+CRC-32 (reflected polynomial 0xEDB88320, initial value 0xFFFFFFFF, final
+inversion) over the bytes of the header and payload flits in order, byte 0 of
+a flit first, the same value that zlib's ``crc32`` gives.
+
+The frame number counts swaps since the core reset: the first frame read out
+after reset is frame 0.
+
+Virtual channels and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lane ``l`` uses the VCs whose number ``v`` satisfies ``v mod LANES = l`` and
+whose ``VC_MASK`` bit is set. A lane picks the VC of a packet when it starts
+the header, in round-robin order among its VCs that have a credit, and keeps
+it for the whole packet. Every flit needs one credit on its VC when it is
+pushed into the egress FIFO. Each VC has 8 credits after reset. The adapter
+returns one credit per ``lk_cr_valid`` cycle on VC ``lk_cr_vc``. Packets of
+different VCs can interleave flit by flit on ``lk_tx``, so a VC without
+credit stalls only the lane that is using it. A lane none of whose VCs is
+enabled stalls.
+
+Egress sends one flit in every link cycle while the egress FIFO holds flits.
+``lk_tx`` has no ready; the credits guarantee room at the adapter.
+
+Swap
+----
+
+The swap controller raises ``st_req[i]`` for every domain ``i`` enabled in
+``STOP_MASK`` when three things hold: the active frame is complete, readout
+has issued its last read of the standby half, and the force receiver is
+between packets. While a request is up, no new force packet starts, and its
+flits wait in the host FIFO. ``STOP_MASK`` is sampled when the requests rise,
+and the acknowledgments of domains outside the sampled mask are ignored. The
+``st_ack`` inputs are synchronized by two-flop synchronizers next to their
+pins. When every enabled synchronized acknowledgment is high, the
+bank-select replicas toggle at the next core edge. That edge is the swap
+edge. With ``STOP_MASK`` zero the swap edge follows directly once the three
+conditions hold.
+
+At the swap edge the written half becomes standby with its word count, the
+assembler's pointer returns to address 0 of the drained half, readout starts
+on the new standby half, the force halves exchange and the force read pointer
+returns to entry 0. The return to entry 0 takes precedence over an advance
+by a strobe at the same edge. ``SWAPS`` is incremented at the swap edge. The
+requests fall at the next edge, so the swap edge can be seen at the pins. A
+new swap waits until every enabled acknowledgment has fallen. The swap
+latency and its counting rule are given in Clocking and timing budgets.
+
+Every frame-store and force-store access carries the half bit that its
+issuing unit's replica held when the access was issued. Macro enables are
+decoded from that bit, and read multiplexers use the half bit of the access
+that produced the data, delayed by the read latency. Accesses in flight at
+the swap edge therefore complete on the half they were issued to.
+
+Force path
+----------
+
+Force packets
+~~~~~~~~~~~~~
+
+The host sends a force table as one packet on ``lk_rx``: a header flit and
+then one flit per entry, the last with ``lk_rx_last`` high.
+
+.. list-table:: Force packet
+   :header-rows: 1
+
+   * - flit
+     - bits
+     - field
+   * - header
+     - 7:0
+     - type, 0xF0
+   * - header
+     - 16:8
+     - entry count ``N``, 1 to 256
+   * - header
+     - 127:17
+     - ignored
+   * - entry ``e``
+     - 63:0
+     - force value of entry ``e``
+   * - entry ``e``
+     - 127:64
+     - force mask of entry ``e``
+
+Entries are written to the shadow half of the force store in order. The
+table is committed, with its count ``N``, when ``lk_rx_last`` arrives after
+at least ``N`` entries. A packet with another type, a count of 0 or above
+256, or fewer than ``N`` entries is dropped whole, leaving the shadow count
+unchanged, and ``FORCE_DROPS`` is incremented. Entries after the ``N``-th are
+ignored.
+
+Each force half has a count and a full flag. A committed table sets the
+shadow half full, and no further packet starts while it is full. When a half
+becomes shadow at a swap, its count is cleared. A swap with no new table
+therefore activates an empty table.
+
+Force bus
+~~~~~~~~~
+
+Each cycle with ``fb_capture`` high at the pin reads the entry at the read
+pointer of the active half and then advances the pointer. Entries at or past
+the active count read as value 0 and mask 0, and the pointer saturates at
+256.
+``fb_valid`` is high for one cycle per strobe with ``fb_value`` and
+``fb_mask``, and low otherwise, when value and mask are zero.
+
+The port register of ``fb_capture`` loads the strobe, and the registered
+strobe is the chip enable of the active half's macros, with the address
+held in the read pointer. A strobe registered before the swap edge reads the
+old active half, and a strobe registered at the swap edge or later reads the
+new one from entry 0. The force latency and its counting rule are given in
+Clocking and timing budgets.
+
+Register ring
+-------------
+
+The block is one node of the chip's register ring. The ring frame, the node
+rules and the registers are given in the interface description
+(Dunakeszi-SOE interface, Register ring).
+
+The RW registers are kept in ``clk_ring``. They are copied to the core as
+one set by a request and acknowledge handshake that repeats continuously,
+and the RO values are copied from the core to the ring side by the same
+handshake. Only ``ring_rst_n`` resets the handshake, on both sides, through
+a reset synchronizer in each domain. The copy therefore keeps running while
+the core is in reset, and the core has the current configuration in its
+first cycle after release. A ring reset returns the RW registers to their
+reset values, and the next copy carries them to the core.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - macros
+     - organisation
+   * - frame store
+     - 4 x ``fakeram_256x128``
+     - half A is A0 (bits 127:0) and A1 (bits 255:128), half B is B0 and B1
+   * - force store
+     - 4 x ``fakeram_256x64``
+     - half A is VA (values) and MA (masks), half B is VB and MB
+
+Each macro has one port and is clocked by ``clk_core``. The frame store is
+written in its active half and read in its standby half, and the force store
+is written in its shadow half and read in its active half. Writes and reads
+of one store pass the same number of registers from the point where their
+half bit is taken to the macro. Accesses therefore reach every macro in the
+order in which they were issued, also across the swap edge, and the two
+accesses issued in one cycle name different halves and never meet in one
+macro. Every read is registered next to the macro before any logic. The
+macros are wrapped in ``soe_sram_256x128`` and ``soe_sram_256x64``.
+
+Unit boundaries
+---------------
+
+The RTL has one module per file under ``rtl/``. ``LANES`` is a parameter of
+``soe`` (1 to 4). The core units exchange the following signals; every
+reset named here is active low and synchronous.
+
+Frame store (``soe_frame_store``). Write port ``wr_en``, ``wr_half``,
+``wr_addr[7:0]``, ``wr_data[255:0]``. Read port ``rd_en``, ``rd_half``,
+``rd_addr[7:0]``; ``rd_valid`` and ``rd_data[255:0]`` follow ``rd_en`` by
+``FRAME_READ_LATENCY`` = 3 cycles (channel register, macro, read register).
+The read port never stalls, so an issuing unit must have room for what it
+reads.
+
+Swap (``soe_swap_ctrl``). ``swap_fire`` is high in the cycle that ends at the
+swap edge; every replica does ``half <= half ^ swap_fire``. The assembler
+gives ``frame_done`` and ``frame_words[8:0]`` (the words in the active half),
+readout gives ``read_drained``, the force receiver gives ``force_idle``.
+
+Readout to packetizer and egress (``soe_readout``, ``soe_lane``,
+``soe_packetizer``, ``soe_crc32``). Readout takes ``swap_fire`` with the
+frame's word count, and ``egress_rst_n``, the core side of the egress joint
+reset, at which it abandons its frame. The packetizer pushes
+``push_valid``, ``push_flit[127:0]``, ``push_last``, ``push_vc[2:0]`` into
+the egress FIFO when ``push_full`` is low and ``credit_ok[push_vc]`` is high;
+``credit_ok[7:0]`` comes from ``soe_credit_sync``, and ``credit_take[7:0]``
+marks the VC of each pushed flit.
+
+Clocking and timing budgets
+---------------------------
+
+Every budget below is taken at the SS corner with the 5% derate and the
+uncertainties of the specification's limits. Flip-flop figures are those of
+the scan flip-flop (``SDFHx1``) at SS and a moderate load: about 110 ps
+clock-to-output and about 40 ps setup. FULL sets every core-domain budget,
+because REDUCED has a longer period and proportionally larger port budgets.
+
+Pipeline stage
+~~~~~~~~~~~~~~
+
+.. list-table:: Core stage budget in FULL
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - core period
+     - 943.4
+   * - setup uncertainty
+     - −28.0
+   * - capture setup
+     - −40.0
+   * - derate of the clock below the trunk taps (about 250 ps, 5% on launch
+       and 5% on capture)
+     - −25.0
+   * - launch clock-to-output, 110 ps with 5% derate
+     - −115.5
+   * - left for logic and wire, before the 5% derate
+     - 734.9
+   * - left for logic and wire at SS (734.9 / 1.05)
+     - 699.9
+
+Every core register-to-register path is therefore cut to about 700 ps of
+logic and wire. At 20 to 35 ps per SS gate with its wire, this is 15 to 20
+gate levels. The skew between the launch and capture registers of a path is
+not in the budget, because sign-off takes it from the propagated tree. The
+link domain (1000 ps, 30 ps uncertainty) leaves about 750 ps by the same
+count.
+
+SRAM paths
+~~~~~~~~~~
+
+The macros have a typical view only, with a fixed 218 ps clock-to-output and
+50 ps setup and hold. They are timed with a 10% derate, which gives 240 ps
+and 55 ps. The macro clock pins are tapped from the register tree about 50 ps
+ahead of the registers around them.
+
+.. list-table:: SRAM path budgets in FULL
+   :header-rows: 1
+
+   * - path
+     - derivation
+     - result
+   * - macro to read register (setup)
+     - 943.4 + 50 − 28 − 40 − 25 − 240
+     - 660 ps of wire
+   * - channel register to macro (setup)
+     - 943.4 − 50 − 28 − 55 − 25 − 115.5
+     - 670 ps of wire and buffers
+   * - channel register to macro (hold, FF)
+     - data must hold 55 + 8 ps after the macro edge and changes 50 + 33 ps
+       after it
+     - 20 ps margin without buffers
+
+The read register is placed beside the macro with nothing but wire before
+it, which keeps the macros' estimated timing out of every logic path. Without the early macro clock the hold check would be about 30 ps short
+at every one of the 848 macro inputs (4 x 138 on ``fakeram_256x128`` and
+4 x 74 on ``fakeram_256x64``), which takes up to five hold buffers per input.
+
+Port budgets
+~~~~~~~~~~~~
+
+External delays are fractions of the port's own clock period, counted from
+the mean clock arrival at the block's registers, so the clock insertion is
+not part of them. What is left inside is (period − external − uncertainty −
+setup) / 1.05 for an input, and (period − external − uncertainty) / 1.05 −
+110 ps for an output.
+
+.. list-table:: Port budgets in FULL
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - external
+     - left inside
+   * - ``pi_valid``, ``pi_data``, ``fb_capture``
+     - in
+     - 50% of 943.4 ps, 471.7 ps
+     - 384 ps
+   * - ``pi_ready``
+     - out
+     - 50%, 471.7 ps
+     - 313 ps
+   * - ``fb_valid``, ``fb_value``, ``fb_mask``
+     - out
+     - 45%, 424.5 ps
+     - 357 ps
+   * - ``lk_`` inputs
+     - in
+     - 40% of 1000 ps, 400 ps
+     - 505 ps
+   * - ``lk_`` outputs
+     - out
+     - 40%, 400 ps
+     - 433 ps
+   * - ``rg_`` inputs
+     - in
+     - 4 ns of 10 ns
+     - 5.39 ns
+   * - ``rg_`` outputs
+     - out
+     - 4 ns
+     - 5.32 ns
+   * - ``scan_in``, ``scan_en``, ``scan_out`` (SHIFT)
+     - in and out
+     - 4 ns of 10 ns
+     - as ``rg_``
+
+The port registers of ``pi_``, ``fb_`` and ``lk_`` are placed at their pins,
+because these budgets leave room for little more than the wire. In REDUCED
+the same fractions of 1250 ps and 2000 ps leave more, for example 521 ps for
+``pi_data`` and 509 ps for ``fb_value``.
+
+Crossings
+~~~~~~~~~
+
+Every path between asynchronous clocks and every path from an asynchronous
+input (``clk_sel``, ``st_ack``, the resets) has a maximum delay of 0.94 ns
+with clock latency ignored, and no hold check. The bound is one FULL core
+period, shorter than every receiving period, so the bits of a Gray pointer
+or of a handshake word never arrive more than one receiving edge apart. The
+``st_ack`` inputs have a tighter bound of 0.30 ns from the pin to the first
+synchronizer stage, because the swap latency depends on it.
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``clk_core`` insertion limit is 350 ps from the PLL pins at SS, and the
+skew limit is 80 ps, in FULL and in REDUCED.
+
+.. list-table:: ``clk_core`` insertion budget at SS
+   :header-rows: 1
+
+   * - segment
+     - ps
+   * - PLL pins through the glitch-free mux and the test mux to the root
+       buffer
+     - 80
+   * - root buffer to the register clock pins (trunk, tree and leaf clock
+       gates)
+     - 260
+   * - spare
+     - 10
+   * - limit
+     - 350
+
+The root is placed at the northeast corner of the PLL keep-out, about 30 um
+from the PLL pins, so the first segment is almost all cell delay. The second
+segment must reach the east region, about 175 um away. It does so with a
+hand-placed trunk on M6 and M7, SLVT clock cells throughout, and the clock
+gates as the leaf drivers in place of a buffer level. Core-domain registers
+are kept within about 250 um of the root along the trunk. The trial clock
+tree on the first placement must come to 330 ps or less, because the
+detailed route adds wire delay to the tree. If it does not, the floorplan is
+changed. The skew limit applies to the register clock pins. The macro clock
+pins are 50 ps early on purpose and are left out of the skew figure.
+
+Clock mux duty
+~~~~~~~~~~~~~~
+
+The PLL outputs are taken as 50% duty at the pins. ``pll_hi`` then has
+phases of 471.7 ps and ``pll_lo`` of 625 ps. Every ``clk_core`` phase must be at
+least 470 ps, which sign-off checks as a minimum pulse width of 0.470 ns on
+the mux output in FULL and REDUCED. The mux may change the duty by at most
+1.5 ps from the PLL pins to its output at every corner. This leaves
+471.7 − 1.5 = 470.2 ps, or 0.2 ps to spare, and 153.5 ps on ``pll_lo``. An
+ICG followed by an OR2 delays the falling edge by 4 to 10 ps more than the
+rising edge, which would give a 462 to 468 ps low phase. The gated clocks are
+combined by matched SLVT inverters and a NAND2 to avoid that.
+
+Swap latency
+~~~~~~~~~~~~
+
+Swap latency is the time from the rise of the last enabled ``st_ack`` at its
+pin to the swap edge, in core cycles. At the pins the swap edge is the core
+edge one cycle before the edge at which ``st_req`` falls. The limit is 5
+cycles in both rate modes.
+
+The acknowledgment reaches the first synchronizer stage at most 0.30 ns
+after the pin, and 0.02 ns is added for that stage's setup window at SS. The
+first stage samples it cleanly at the first core edge after that point
+(less than one cycle later), or one edge later after a metastable sample.
+The second stage follows one edge later, and the replicas load at the next
+edge. The swap edge is therefore less than 4 cycles plus 0.32 ns after the
+pin.
+
+.. list-table:: Swap latency bound
+   :header-rows: 1
+
+   * - mode
+     - 4 cycles + 0.32 ns
+     - limit, 5 cycles
+     - margin
+   * - FULL
+     - 4093.6 ps
+     - 4717.0 ps
+     - 623.4 ps
+   * - REDUCED
+     - 5320.0 ps
+     - 6250.0 ps
+     - 930.0 ps
+
+A zero-delay simulation has neither the pin delay nor a metastable sample,
+so there the swap edge is the third core edge after the pin rise.
+
+Force latency
+~~~~~~~~~~~~~
+
+Force latency counts core cycles at the pins, from the cycle in which
+``fb_capture`` is high to the first cycle in which ``fb_valid`` is high. It
+is exactly 5 cycles, one under the limit of 6.
+
+.. list-table:: Force latency
+   :header-rows: 1
+
+   * - core edge
+     - register loaded
+   * - 1
+     - port register of ``fb_capture``
+   * - 2
+     - macro read, with the registered strobe as chip enable and the address
+       in the read pointer
+   * - 3
+     - read register beside the macro
+   * - 4
+     - transport register
+   * - 5
+     - port registers of ``fb_valid``, ``fb_value`` and ``fb_mask``
+
+The transport register is needed because the mask channel is about 110 um
+from the west pins. There is no separate address register, because it would
+make the latency 6 cycles and leave no room for the transport register.
+
+Cell mix and IR drop
+~~~~~~~~~~~~~~~~~~~~
+
+SLVT cells are at most 32% of the cells, about 14,700 of 46,000. Every clock
+cell and the glitch-free mux are SLVT, and the rest of the allowance is
+available to setup repair.
+
+The static IR drop must stay within 3% on each rail at the workload's power,
+with 4 mW added for each ``fakeram_256x128`` and 2.5 mW for each
+``fakeram_256x64`` (26 mW for the eight macros). Sign-off adds these figures
+to each macro's own Liberty power, so the result is conservative by the
+Liberty figure.
+
+Instance budget
+~~~~~~~~~~~~~~~
+
+The cell counts below are estimates at 2 lanes, to be replaced by the first
+synthesis.
+
+.. list-table:: Cells by unit at 2 lanes
+   :header-rows: 1
+
+   * - unit
+     - modules
+     - domain
+     - cells
+   * - probe ingress
+     - ``soe_ingress``
+     - core
+     - 1,500
+   * - assembler
+     - ``soe_assembler``
+     - core
+     - 1,000
+   * - frame store
+     - ``soe_frame_store``
+     - core
+     - 2,000
+   * - readout
+     - ``soe_readout``
+     - core
+     - 2,500
+   * - compaction lanes
+     - ``soe_lane``, 11,000 each
+     - core
+     - 22,000
+   * - packetizer
+     - ``soe_packetizer``, ``soe_crc32``
+     - core
+     - 5,000
+   * - egress FIFO
+     - ``soe_async_fifo``
+     - core to link
+     - 2,500
+   * - credit return
+     - ``soe_credit_sync``
+     - link to core
+     - 400
+   * - host receive
+     - ``soe_async_fifo``, ``soe_force_rx``
+     - link to core
+     - 2,500
+   * - force store
+     - ``soe_force_store``
+     - core
+     - 800
+   * - force bus
+     - ``soe_force_bus``
+     - core
+     - 700
+   * - swap controller
+     - ``soe_swap_ctrl``
+     - core
+     - 500
+   * - register ring
+     - ``soe_ring_node``, ``soe_regs``
+     - ring to core
+     - 1,500
+   * - clocks and resets
+     - ``soe_clk_mux``, ``soe_rst_sync``
+     - all
+     - 100
+   * - total
+     -
+     -
+     - 43,000
+
+.. list-table:: Placed instances at 2 lanes
+   :header-rows: 1
+
+   * - item
+     - instances
+   * - synthesized cells
+     - 43,000
+   * - hold buffers at the 848 macro inputs, up to five each
+     - up to 4,200
+   * - hold repair on scan paths
+     - 1,600
+   * - clock trees
+     - 450
+   * - total with the macro clocks on time
+     - about 49,000
+
+The early macro clocks remove most of the macro hold buffers, which brings
+2 lanes to about 45,000 to 46,000 placed instances. One lane more or less
+moves the count by about 11,000. ``LANES`` is set from the first synthesis
+and a trial placement with a trial clock tree and hold repair, to the value
+whose placed instance count comes nearest 46,000. The count must in any case
+stay under the ceiling of 92,000 cells in the specification's limits.
+
+Floorplan
+---------
+
+Die size
+~~~~~~~~
+
+The die is sized for 54% utilization of the core less the PLL keep-out, with
+an estimated 6,200 um2 of standard cells.
+
+.. list-table:: Die size
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - um2
+   * - frame store macros
+     - 4 x 16.72 x 84
+     - 5,617.9
+   * - force store macros
+     - 4 x 16.72 x 42
+     - 2,809.0
+   * - standard cells
+     - estimate
+     - 6,200
+   * - placed area
+     -
+     - 14,627
+   * - core less keep-out at 54%
+     - 14,627 / 0.54
+     - 27,087
+   * - PLL keep-out
+     - 30 x 30
+     - 900
+   * - core
+     -
+     - 27,987
+   * - outline at 3:2
+     - height sqrt(27,987 / 1.5) = 136.6 um, width 204.9 um
+     - 205 x 137 um
+
+The core is the die outline snapped to whole rows (0.27 um) and sites
+(0.054 um). At 205 x 137 um the utilization is 14,627 / (28,085 − 900), or
+53.8%. The die is resized if the trial placement finds another cell area or
+lane count.
+
+Macros and regions
+~~~~~~~~~~~~~~~~~~
+
+The macros have their pins on M4 along one vertical edge (the west edge in
+R0). They are placed in R0 or MY only. Each store is one row of four
+macros with two pin channels about 20 um wide. In each channel the macro on
+the west is mirrored (MY), so that the channel sees the pins of both halves
+of one slice. The channels of the force row line up with those of the frame
+row across the middle band.
+
+.. list-table:: Macro placement
+   :header-rows: 1
+
+   * - object
+     - x (um)
+     - y (um)
+     - orientation
+   * - A0
+     - 32.0 to 48.7
+     - 53 to 137
+     - MY
+   * - low channel (bits 127:0)
+     - 48.7 to 68.7
+     - 53 to 137
+     -
+   * - B0
+     - 68.7 to 85.4
+     - 53 to 137
+     - R0
+   * - B1
+     - 85.4 to 102.2
+     - 53 to 137
+     - MY
+   * - high channel (bits 255:128)
+     - 102.2 to 122.2
+     - 53 to 137
+     -
+   * - A1
+     - 122.2 to 138.9
+     - 53 to 137
+     - R0
+   * - VA
+     - 32.0 to 48.7
+     - 0 to 42
+     - MY
+   * - value channel
+     - 48.7 to 68.7
+     - 0 to 42
+     -
+   * - VB
+     - 68.7 to 85.4
+     - 0 to 42
+     - R0
+   * - MB
+     - 85.4 to 102.2
+     - 0 to 42
+     - MY
+   * - mask channel
+     - 102.2 to 122.2
+     - 0 to 42
+     -
+   * - MA
+     - 122.2 to 138.9
+     - 0 to 42
+     - R0
+
+.. list-table:: Regions
+   :header-rows: 1
+
+   * - region
+     - place
+     - contents
+   * - PLL keep-out
+     - x 0 to 30, y 0 to 30
+     - no cells (placement blockage) and no routing on M1 to M6
+   * - clock root
+     - northeast corner of the keep-out
+     - glitch-free mux, ``clk_core`` test mux and root buffer
+   * - west strip
+     - x 0 to 32, above the keep-out
+     - ingress registers, assembler, force bus port and transport
+       registers, next to their pins
+   * - channels
+     - between the macros of each row
+     - channel registers, read registers and a bank-select replica for the
+       two macros of the channel
+   * - middle band
+     - x 32 to 139, y 42 to 53
+     - swap controller and the bank-select spine
+   * - east region
+     - x 139 to 205
+     - readout, lanes, packetizer, CRC, both asynchronous FIFOs, the link
+       port registers at the east edge and the ring node near the north edge
+
+The channel mouths get soft placement blockages, so that the channel
+registers keep the room next to the macro pins. At 2 lanes the east region
+(about 66 x 137 um) holds about 36,000 of the 43,000 synthesized cells,
+roughly 5,000 um2, so it runs near 55%, close to the block average. The logic
+at the east edge is mostly ``clk_link`` logic, which keeps the core registers
+within reach of the trunk.
+
+Pins
+~~~~
+
+Pins are placed on M4 on the west and east edges and on M5 on the north and
+south edges (0.048 um track pitch on both).
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - span
+   * - west
+     - ``pi_``, ``fb_``, ``clk_sel``, ``clk_core_out``
+     - 390
+     - y 30 to 137, 2,229 tracks. ``clk_sel`` and ``clk_core_out`` at the
+       bottom next to the clock root, ``fb_`` above them near the force row
+       and ``pi_`` at the top near the frame row
+   * - east
+     - ``lk_``, ``clk_link``
+     - 269
+     - the whole edge, 2,854 tracks
+   * - north
+     - ``rg_``, ``st_``, ``scan_``, resets, ``clk_ring``
+     - 57
+     - x 139 to 205, 1,375 tracks
+   * - south
+     - ``pll_hi``, ``pll_lo``
+     - 2
+     - just east of the keep-out
+
+The ``st_ack`` synchronizers are placed beside their north pins to meet the
+0.30 ns bound.
+
+Clock trunk
+~~~~~~~~~~~
+
+The ``clk_core`` trunk runs from the root up into the middle band and east
+along it into the east region. It is placed by hand on M6 and M7 with double
+width and double spacing. The tree builder balances the leaves below the
+trunk taps, and every gated clock net is given to it as a clock net.
+``clk_link`` and ``clk_ring`` enter at the east and north edges and have
+their own trees.
+
+Power grid and routing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid has rails on M1 and M2 along the rows, straps on M5 and M6, and
+straps on M7, M8 and M9, with the block's supply pins on M9. Only M7 and
+above cross the keep-out. Every row is filled and the tap cells are kept.
+Signals are routed on M1 to M7, and M8 and M9 carry power only.
