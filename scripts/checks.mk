@@ -1,0 +1,72 @@
+CHECK_THREADS ?= 2
+CHECK_TIMEOUT ?= 1800
+CHECK_OPENROAD = timeout $(CHECK_TIMEOUT) openroad -no_splash -no_init -threads $(CHECK_THREADS) -exit
+
+FLOORPLAN_ODB ?= build/soe/3_place.odb
+SCAN_STAGE ?= stitched
+UTIL_ODB ?= build/soe/3_place.odb
+SLVT_ODB ?= build/soe/6_final.odb
+CLOCK_ODB ?= build/soe/4_cts.odb
+CLOCK_MODES ?= FULL REDUCED
+CLOCK_CORNERS ?= SS FF
+CLOCK_SDC_DIR ?= constraints
+CHECK_FLOW_DIR ?= flow
+
+FAULT_ODB ?= build/soe/3_place.odb
+FAULT_PRESTITCH_ODB ?= build/soe/2_floorplan.odb
+FAULT_CLOCK_ODB ?= build/soe/4_cts.odb
+FAULT_DIR ?= build/faults
+
+.PHONY: checks check-floorplan check-util check-slvt check-clocks check-faults
+
+checks: check-floorplan check-util check-slvt check-clocks
+
+check-floorplan:
+	ODB=$(FLOORPLAN_ODB) STAGE=$(SCAN_STAGE) FLOW_DIR=$(CHECK_FLOW_DIR) $(CHECK_OPENROAD) scripts/check_floorplan.tcl
+
+check-util:
+	ODB=$(UTIL_ODB) $(CHECK_OPENROAD) scripts/utilization.tcl
+
+check-slvt:
+	ODB=$(SLVT_ODB) $(CHECK_OPENROAD) scripts/slvt_share.tcl
+
+# every mode and corner runs, and the target fails if any of them did
+check-clocks: SHELL := /bin/bash
+check-clocks:
+	@status=0; \
+	for mode in $(CLOCK_MODES); do \
+	  for corner in $(CLOCK_CORNERS); do \
+	    ODB=$(CLOCK_ODB) MODE=$$mode CORNER=$$corner SDC_DIR=$(CLOCK_SDC_DIR) $(CHECK_OPENROAD) scripts/clock_insertion.tcl 2>&1 \
+	      | grep -v '^\[WARNING STA-1212\]' ; \
+	    test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# a fault is caught only when the check exits non-zero and prints the expected failing item
+define expect_fail
+	@$(2) > $(FAULT_DIR)/$(1).log 2>&1; status=$$?; \
+	grep -E '^(FAIL|PASS|SKIP|INFO) ' $(FAULT_DIR)/$(1).log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL  $(3) ' $(FAULT_DIR)/$(1).log; then \
+	  echo "fault $(1): caught by $(3)"; \
+	else \
+	  echo "fault $(1): not caught by $(3)"; exit 1; \
+	fi
+endef
+
+check-faults: SHELL := /bin/bash
+check-faults:
+	mkdir -p $(FAULT_DIR)
+	IN_ODB=$(FAULT_ODB) OUT_ODB=$(FAULT_DIR)/slvt_heavy.odb $(CHECK_OPENROAD) tests/faults/slvt_heavy.tcl
+	$(call expect_fail,slvt_heavy,ODB=$(FAULT_DIR)/slvt_heavy.odb $(CHECK_OPENROAD) scripts/slvt_share.tcl,slvt_share)
+	IN_ODB=$(FAULT_ODB) OUT_ODB=$(FAULT_DIR)/util_overfill.odb $(CHECK_OPENROAD) tests/faults/util_overfill.tcl
+	$(call expect_fail,util_overfill,ODB=$(FAULT_DIR)/util_overfill.odb $(CHECK_OPENROAD) scripts/utilization.tcl,utilization)
+	IN_ODB=$(FAULT_ODB) OUT_ODB=$(FAULT_DIR)/pin_wrong_edge.odb $(CHECK_OPENROAD) tests/faults/pin_wrong_edge.tcl
+	$(call expect_fail,pin_wrong_edge,ODB=$(FAULT_DIR)/pin_wrong_edge.odb STAGE=$(SCAN_STAGE) FLOW_DIR=$(CHECK_FLOW_DIR) $(CHECK_OPENROAD) scripts/check_floorplan.tcl,pin_sides)
+	IN_ODB=$(FAULT_ODB) OUT_ODB=$(FAULT_DIR)/macro_r180.odb $(CHECK_OPENROAD) tests/faults/macro_r180.tcl
+	$(call expect_fail,macro_r180,ODB=$(FAULT_DIR)/macro_r180.odb STAGE=$(SCAN_STAGE) FLOW_DIR=$(CHECK_FLOW_DIR) $(CHECK_OPENROAD) scripts/check_floorplan.tcl,macro_orientation)
+	IN_ODB=$(FAULT_ODB) OUT_ODB=$(FAULT_DIR)/wire_above_m7.odb $(CHECK_OPENROAD) tests/faults/wire_above_m7.tcl
+	$(call expect_fail,wire_above_m7,ODB=$(FAULT_DIR)/wire_above_m7.odb STAGE=$(SCAN_STAGE) FLOW_DIR=$(CHECK_FLOW_DIR) $(CHECK_OPENROAD) scripts/check_floorplan.tcl,route_layers)
+	$(call expect_fail,not_stitched,ODB=$(FAULT_PRESTITCH_ODB) FLOW_DIR=$(CHECK_FLOW_DIR) $(CHECK_OPENROAD) scripts/check_floorplan.tcl,scan_chains)
+	IN_ODB=$(FAULT_CLOCK_ODB) OUT_ODB=$(FAULT_DIR)/clock_delay.odb $(CHECK_OPENROAD) tests/faults/clock_delay.tcl
+	$(call expect_fail,clock_delay,ODB=$(FAULT_DIR)/clock_delay.odb MODE=FULL CORNER=SS SDC_DIR=$(CLOCK_SDC_DIR) $(CHECK_OPENROAD) scripts/clock_insertion.tcl,insertion_FULL_SS)
