@@ -1,0 +1,2235 @@
+`timescale 1ns/1ps
+
+module soe_tb;
+
+  localparam int VECTOR_WORDS = 512;
+  localparam int KNOWN_FLITS = 256;
+  localparam int FORCE_FLITS = 512;
+  localparam int SB_WORDS = 16384;
+  localparam int MAX_FRAMES = 1024;
+  localparam int MAX_PACKETS = 64;
+  localparam int PACKET_FLITS = 24;
+  localparam int CORE_HISTORY = 65536;
+  localparam int LINK_HISTORY = 32768;
+  localparam int NEVER = 32'h7fff_ffff;
+
+  // inputs change this long after their launching edge, as from a neighbour's flop
+  localparam real DRIVE_DELAY = 0.05;
+
+  // ports
+  logic pll_hi = 1'b0;
+  logic pll_lo = 1'b0;
+  logic clk_sel = 1'b0;
+  logic clk_link = 1'b0;
+  logic clk_ring = 1'b0;
+  logic scan_clk = 1'b0;
+  wire clk_core_out;
+  logic core_rst_n = 1'b0;
+  logic link_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic pi_valid = 1'b0;
+  wire pi_ready;
+  logic [255:0] pi_data = '0;
+  logic fb_capture = 1'b0;
+  wire fb_valid;
+  wire [63:0] fb_value;
+  wire [63:0] fb_mask;
+  wire lk_tx_valid;
+  wire lk_tx_last;
+  wire [2:0] lk_tx_vc;
+  wire [127:0] lk_tx_data;
+  logic lk_cr_valid = 1'b0;
+  logic [2:0] lk_cr_vc = '0;
+  logic lk_rx_valid = 1'b0;
+  wire lk_rx_ready;
+  logic lk_rx_last = 1'b0;
+  logic [127:0] lk_rx_data = '0;
+  logic rg_in_valid = 1'b0;
+  logic [7:0] rg_in_data = '0;
+  wire rg_out_valid;
+  wire [7:0] rg_out_data;
+  wire [7:0] st_req;
+  logic [7:0] ack_model = '0;
+  logic [7:0] ack_forced = '0;
+  wire [7:0] st_ack = ack_model | ack_forced;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [7:0] scan_in = '0;
+  wire [7:0] scan_out;
+
+  soe dut (
+    .pll_hi(pll_hi),
+    .pll_lo(pll_lo),
+    .clk_sel(clk_sel),
+    .clk_core_out(clk_core_out),
+    .clk_link(clk_link),
+    .clk_ring(clk_ring),
+    .core_rst_n(core_rst_n),
+    .link_rst_n(link_rst_n),
+    .ring_rst_n(ring_rst_n),
+    .pi_valid(pi_valid),
+    .pi_ready(pi_ready),
+    .pi_data(pi_data),
+    .fb_capture(fb_capture),
+    .fb_valid(fb_valid),
+    .fb_value(fb_value),
+    .fb_mask(fb_mask),
+    .lk_tx_valid(lk_tx_valid),
+    .lk_tx_last(lk_tx_last),
+    .lk_tx_vc(lk_tx_vc),
+    .lk_tx_data(lk_tx_data),
+    .lk_cr_valid(lk_cr_valid),
+    .lk_cr_vc(lk_cr_vc),
+    .lk_rx_valid(lk_rx_valid),
+    .lk_rx_ready(lk_rx_ready),
+    .lk_rx_last(lk_rx_last),
+    .lk_rx_data(lk_rx_data),
+    .rg_in_valid(rg_in_valid),
+    .rg_in_data(rg_in_data),
+    .rg_out_valid(rg_out_valid),
+    .rg_out_data(rg_out_data),
+    .st_req(st_req),
+    .st_ack(st_ack),
+    .scan_clk(scan_clk),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run control
+  string test_name;
+  string inject;
+  bit armed = 1'b0;
+  int lanes = 0;
+
+  task automatic fail(input string reason);
+    $display("BENCH FAIL: %s (test %s, %0.3f ns)", reason, test_name, $realtime);
+    $finish;
+    #1000000;
+  endtask
+
+  longint unsigned rng_state = 64'h9e37_79b9_7f4a_7c15;
+
+  function automatic int unsigned rnd();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 7);
+    rng_state = rng_state ^ (rng_state << 17);
+    return rng_state[63:32];
+  endfunction
+
+  function automatic bit chance(input int percent);
+    return (rnd() % 100) < percent;
+  endfunction
+
+  // clocks
+  real hi_half = 0.4717;
+  real lo_half = 0.625;
+  real link_half = 0.5;
+  real lo_stretch = 0.0;
+
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period))
+      hi_half = period / 2.0;
+    forever #(hi_half) pll_hi = ~pll_hi;
+  end
+
+  // pll_lo can be shifted against pll_hi by stretching one low phase
+  initial begin
+    #0.21;
+    forever begin
+      #(lo_half) pll_lo = 1'b1;
+      #(lo_half + lo_stretch) pll_lo = 1'b0;
+      lo_stretch = 0.0;
+    end
+  end
+
+  initial begin
+    #0.13;
+    forever #(link_half) clk_link = ~clk_link;
+  end
+
+  initial begin
+    #1.7;
+    forever #5 clk_ring = ~clk_ring;
+  end
+
+  initial forever #5 scan_clk = ~scan_clk;
+
+  // phase monitor on the core clock pin
+  real core_rise_time = -1.0;
+  real core_fall_time = -1.0;
+  real min_phase = 100.0;
+
+  always @(posedge clk_core_out) begin
+    if (armed && core_fall_time >= 0.0) begin
+      if ($realtime - core_fall_time < min_phase)
+        min_phase = $realtime - core_fall_time;
+      if ($realtime - core_fall_time < 0.4695)
+        fail($sformatf("clk_core_out low phase %0.4f ns", $realtime - core_fall_time));
+    end
+    core_rise_time = $realtime;
+  end
+
+  always @(negedge clk_core_out) begin
+    if (armed && core_rise_time >= 0.0) begin
+      if ($realtime - core_rise_time < min_phase)
+        min_phase = $realtime - core_rise_time;
+      if ($realtime - core_rise_time < 0.4695)
+        fail($sformatf("clk_core_out high phase %0.4f ns", $realtime - core_rise_time));
+    end
+    core_fall_time = $realtime;
+  end
+
+  // outputs are taken at the falling edge and used at the next rising edge. a rising edge that
+  // passes through the design's clock cells lands a varying number of deltas late, so the pins
+  // read at that edge could already hold the new value.
+  logic pi_ready_sampled = 1'b0;
+  logic fb_valid_sampled = 1'b0;
+  logic [63:0] fb_value_sampled = '0;
+  logic [63:0] fb_mask_sampled = '0;
+  logic [7:0] st_req_sampled = '0;
+  logic lk_tx_valid_sampled = 1'b0;
+  logic lk_tx_last_sampled = 1'b0;
+  logic [2:0] lk_tx_vc_sampled = '0;
+  logic [127:0] lk_tx_data_sampled = '0;
+  logic lk_rx_ready_sampled = 1'b0;
+  logic rg_out_valid_sampled = 1'b0;
+  logic [7:0] rg_out_data_sampled = '0;
+
+  always @(negedge clk_core_out) begin
+    pi_ready_sampled = pi_ready;
+    fb_valid_sampled = fb_valid;
+    fb_value_sampled = fb_value;
+    fb_mask_sampled = fb_mask;
+    st_req_sampled = st_req;
+  end
+
+  always @(negedge clk_link) begin
+    lk_tx_valid_sampled = lk_tx_valid;
+    lk_tx_last_sampled = lk_tx_last;
+    lk_tx_vc_sampled = lk_tx_vc;
+    lk_tx_data_sampled = lk_tx_data;
+    lk_rx_ready_sampled = lk_rx_ready;
+  end
+
+  always @(negedge clk_ring) begin
+    rg_out_valid_sampled = rg_out_valid;
+    rg_out_data_sampled = rg_out_data;
+  end
+
+  // bench copy of the configuration
+  int frame_words = 256;
+  logic [7:0] vc_allowed = 8'hff;
+  logic [7:0] stop_allowed = 8'hff;
+
+  // scoreboard of accepted probe words
+  logic [255:0] sb_word [SB_WORDS];
+  bit sb_seen [SB_WORDS];
+  int sent_total = 0;
+  int fr_base [MAX_FRAMES];
+  int fr_len [MAX_FRAMES];
+  bit fr_losable [MAX_FRAMES];
+  int fr_last_edge [MAX_FRAMES];
+  int fr_count = 0;
+  int fr_fill = 0;
+  bit epoch_losable = 1'b0;
+  int epoch = 0;
+  int lane_frame [4];
+  int lane_index [4];
+
+  // core side state
+  int cyc = 0;
+  real edge_time [64];
+  logic [7:0] ack_history [64];
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  logic [7:0] st_req_prev = '0;
+  int swaps_seen = 0;
+  int swap_edge [MAX_FRAMES];
+  int swap_queue [$];
+  real last_ack_time = 0.0;
+  logic clk_sel_at_ack = 1'b0;
+  int last_ack_cyc = 0;
+  bit ack_complete = 1'b0;
+  real max_swap_latency = 0.0;
+  int draining_swaps = 0;
+  bit in_valid_history [CORE_HISTORY];
+  bit in_xfer_history [CORE_HISTORY];
+
+  // probe source
+  int src_goal = 0;
+  int src_mode = 0;
+  int src_gap = 0;
+  bit src_pause = 1'b0;
+  logic [31:0] stamp_value = 32'd100;
+  logic [223:0] data_previous = '0;
+  logic [255:0] vector_word [VECTOR_WORDS];
+  int vector_position = 0;
+  logic [255:0] explicit_word [$];
+
+  function automatic logic [223:0] random_data();
+    logic [223:0] data;
+    for (int i = 0; i < 7; i++)
+      data[32*i +: 32] = rnd();
+    return data;
+  endfunction
+
+  function automatic logic [255:0] next_word();
+    logic [223:0] data;
+    logic [223:0] delta;
+    if (src_mode == 3 && explicit_word.size() > 0)
+      return explicit_word.pop_front();
+    if (src_mode == 1) begin
+      vector_position = (vector_position + 1) % VECTOR_WORDS;
+      return vector_word[vector_position];
+    end
+    stamp_value = stamp_value + 1 + (rnd() % 3);
+    if (src_mode == 2) begin
+      delta = '0;
+      for (int i = 0; i < 28; i++)
+        if (rnd() % 16 == 0)
+          delta[8*i +: 8] = rnd();
+      data = data_previous ^ delta;
+    end else begin
+      data = random_data();
+    end
+    data_previous = data;
+    return {stamp_value, data};
+  endfunction
+
+  function automatic bit frame_losable(input int frame);
+    return epoch_losable || fr_losable[frame];
+  endfunction
+
+  // force consumer and its model
+  int strobe_percent = 0;
+  int strobe_every = 0;
+  bit strobe_on = 1'b0;
+  bit strobe_history [16];
+  int fb_check_from = 0;
+  int strobes_checked = 0;
+  int force_latency_seen = 0;
+  int fm_kind = 0;
+  int fm_table = 0;
+  int fm_pointer = 0;
+  int fm_low = 0;
+  int fm_high = 0;
+  int tables_seen = 0;
+  int empty_frames_seen = 0;
+  int strobe_offset_hits [16];
+  int word_offset_hits [16];
+  int last_strobe_edge = -100;
+  int fm_swap_edge = -100;
+  int edge_strobe_tables = 0;
+  int hidden_swaps_seen = 0;
+
+  // host packets
+  logic [63:0] table_value [MAX_PACKETS][256];
+  logic [63:0] table_mask [MAX_PACKETS][256];
+  int pk_type [MAX_PACKETS];
+  int pk_count [MAX_PACKETS];
+  int pk_entries [MAX_PACKETS];
+  bit pk_good [MAX_PACKETS];
+  bit pk_discard [MAX_PACKETS];
+  bit pk_dropped [MAX_PACKETS];
+  int pk_total = 0;
+  int hs_next = 0;
+  int hs_packet = -1;
+  int hs_position = 0;
+  int rx_gap = 0;
+  int force_queue [$];
+
+  // link side state
+  int lcyc = 0;
+  int link_low_edges = 0;
+  int link_high_edges = 0;
+  int core_low_link_edges = 0;
+  int outstanding [8];
+  int credit_due [8][32];
+  int credit_head [8];
+  int credit_tail [8];
+  bit credit_hold [8];
+  int credit_delay = 4;
+  int credit_jitter = 4;
+  int credit_rr = 0;
+  int max_outstanding = 0;
+  logic [127:0] pkt_flit [8][PACKET_FLITS];
+  int pkt_len [8];
+  int pkt_epoch [8];
+  int packets_checked = 0;
+  int aborts_seen = 0;
+  int flits_seen = 0;
+  int frame_first_flit [MAX_FRAMES];
+  int frame_last_flit [MAX_FRAMES];
+  bit eg_flit_history [LINK_HISTORY];
+  bit eg_credit_history [LINK_HISTORY];
+
+  // decoder scratch
+  logic [127:0] dec_flit [PACKET_FLITS];
+  int dec_len;
+  int dec_lane;
+  int dec_frame;
+  int dec_first;
+  int dec_count;
+  int dec_lanes;
+  logic [255:0] dec_xor [8];
+
+  function automatic logic [31:0] crc_flit(input logic [31:0] crc, input logic [127:0] flit);
+    logic [31:0] value;
+    value = crc;
+    for (int i = 0; i < 128; i++)
+      value = (value[0] ^ flit[i]) ? ((value >> 1) ^ 32'hedb8_8320) : (value >> 1);
+    return value;
+  endfunction
+
+  function automatic logic [7:0] payload_byte(input int position);
+    return dec_flit[1 + position / 16][8 * (position % 16) +: 8];
+  endfunction
+
+  function automatic string decode_packet();
+    logic [31:0] crc;
+    logic [127:0] header;
+    logic [127:0] trailer;
+    logic [31:0] byte_map;
+    logic [255:0] value;
+    int position;
+    int payload_bytes;
+    logic [7:0] data;
+    if (dec_len < 3)
+      return $sformatf("packet of %0d flits", dec_len);
+    header = dec_flit[0];
+    trailer = dec_flit[dec_len - 1];
+    crc = 32'hffff_ffff;
+    for (int i = 0; i < dec_len - 1; i++)
+      crc = crc_flit(crc, dec_flit[i]);
+    crc = ~crc;
+    if (trailer[31:0] != crc)
+      return $sformatf("crc is %08h, expected %08h", trailer[31:0], crc);
+    if (trailer[127:32] != '0)
+      return "trailer bits 127:32 not zero";
+    if (header[7:0] != 8'h50)
+      return $sformatf("header type %02h", header[7:0]);
+    if (header[127:56] != '0)
+      return "header bits 127:56 not zero";
+    dec_lane = header[15:8];
+    dec_frame = header[31:16];
+    dec_first = header[39:32];
+    dec_count = header[47:40];
+    dec_lanes = header[55:48];
+    if (dec_count < 1 || dec_count > 8)
+      return $sformatf("word count %0d", dec_count);
+    if (dec_lanes < 1 || dec_lanes > 4)
+      return $sformatf("LANES field %0d", dec_lanes);
+    payload_bytes = 16 * (dec_len - 2);
+    position = 0;
+    for (int k = 0; k < dec_count; k++) begin
+      if (position + 4 > payload_bytes)
+        return $sformatf("record %0d map past the payload", k);
+      for (int b = 0; b < 4; b++)
+        byte_map[8*b +: 8] = payload_byte(position + b);
+      position = position + 4;
+      value = '0;
+      for (int i = 0; i < 32; i++) begin
+        if (byte_map[i]) begin
+          if (position >= payload_bytes)
+            return $sformatf("record %0d bytes past the payload", k);
+          data = payload_byte(position);
+          if (data == 8'h00)
+            return $sformatf("record %0d has a zero byte under map bit %0d", k, i);
+          value[8*i +: 8] = data;
+          position = position + 1;
+        end
+      end
+      dec_xor[k] = value;
+    end
+    if (payload_bytes - position >= 16)
+      return "payload has a flit beyond its records";
+    for (int p = position; p < payload_bytes; p++)
+      if (payload_byte(p) != 8'h00)
+        return $sformatf("padding byte %0d not zero", p);
+    return "";
+  endfunction
+
+  // known packets from the model, checked before the design runs
+  logic [131:0] known_flit [KNOWN_FLITS];
+  logic [131:0] force_vector [FORCE_FLITS];
+
+  task automatic check_known_packets();
+    string error;
+    int vc_packets;
+    int words_checked;
+    logic [255:0] rebuilt;
+    int index;
+    dec_len = 0;
+    vc_packets = 0;
+    words_checked = 0;
+    for (int i = 0; i < KNOWN_FLITS && !known_flit[i][129]; i++) begin
+      if (dec_len >= PACKET_FLITS)
+        fail("known packet longer than a packet buffer");
+      dec_flit[dec_len] = known_flit[i][127:0];
+      dec_len++;
+      if (known_flit[i][128]) begin
+        if (inject == "known_crc" && vc_packets == 3)
+          dec_flit[1][5] = ~dec_flit[1][5];
+        error = decode_packet();
+        if (error != "")
+          fail($sformatf("known packet %0d: %s", vc_packets, error));
+        if (dec_frame != 5)
+          fail($sformatf("known packet %0d frame %0d", vc_packets, dec_frame));
+        for (int k = 0; k < dec_count; k++) begin
+          index = dec_first + k * dec_lanes;
+          rebuilt = dec_xor[k] ^ (index == 0 ? '0 : vector_word[index - 1]);
+          if (inject == "known_word" && vc_packets == 2 && k == 1)
+            rebuilt[77] = ~rebuilt[77];
+          if (rebuilt != vector_word[index])
+            fail($sformatf("known packet %0d word %0d rebuilt wrong", vc_packets, index));
+          words_checked++;
+        end
+        vc_packets++;
+        dec_len = 0;
+      end
+    end
+    if (vc_packets != 14 || words_checked != 96)
+      fail($sformatf("known packets: %0d packets, %0d words", vc_packets, words_checked));
+    $display("known packets: %0d packets, %0d words rebuilt", vc_packets, words_checked);
+  endtask
+
+  // core domain: swap monitor, probe source, force consumer
+  always @(posedge clk_core_out) begin
+    bit transfer;
+    bit expected_valid;
+    logic [63:0] expected_value;
+    logic [63:0] expected_mask;
+    int strobe_edge;
+    int found;
+    int offset;
+
+    cyc = cyc + 1;
+    edge_time[cyc % 64] = $realtime;
+    ack_history[cyc % 64] = st_ack;
+    if (!core_rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end else begin
+      core_high_edges++;
+      core_low_edges = 0;
+    end
+
+    if (armed) begin
+      // stop requests
+      if ((st_req_sampled & ~stop_allowed) != '0 && core_rst_n)
+        fail($sformatf("st_req %02h outside STOP_MASK %02h", st_req_sampled, stop_allowed));
+      if (st_req_prev == '0 && st_req_sampled != '0) begin
+        if ((ack_history[(cyc - 3) % 64] & st_req_sampled) != '0)
+          fail($sformatf("st_req %02h rose while acknowledgments %02h were high", st_req_sampled, ack_history[(cyc - 3) % 64]));
+      end
+      if (st_req_prev != '0 && st_req_sampled == '0 && core_high_edges >= 3) begin
+        real latency;
+        real period;
+        swap_edge[swaps_seen % MAX_FRAMES] = cyc - 2;
+        swaps_seen++;
+        swap_queue.push_back(cyc - 2);
+        for (int o = -6; o < 0; o++) begin
+          if (strobe_history[(cyc - 2 + o) % 16])
+            strobe_offset_hits[o + 6]++;
+          if (cyc - 2 + o < CORE_HISTORY && in_xfer_history[cyc - 2 + o])
+            word_offset_hits[o + 6]++;
+        end
+        if (!ack_complete)
+          fail("swap without every enabled acknowledgment");
+        ack_complete = 1'b0;
+        // latency is counted in core edges, which also holds while the mux has the clock stopped
+        latency = edge_time[(cyc - 2) % 64] - last_ack_time;
+        period = edge_time[(cyc - 2) % 64] - edge_time[(cyc - 3) % 64];
+        if ((cyc - 2) - last_ack_cyc < 3)
+          fail($sformatf("swap edge %0d edges after the last acknowledgment", (cyc - 2) - last_ack_cyc));
+        if ((cyc - 2) - last_ack_cyc > 5)
+          fail($sformatf("swap edge %0d edges (%0.3f ns) after the last acknowledgment", (cyc - 2) - last_ack_cyc, latency));
+        if (latency / period > max_swap_latency && clk_sel == clk_sel_at_ack)
+          max_swap_latency = latency / period;
+        if (swaps_seen >= 2 && !frame_delivered(swaps_seen - 2))
+          draining_swaps++;
+      end
+    end
+    st_req_prev = st_req_sampled;
+
+    // probe ingress
+    transfer = pi_valid && pi_ready_sampled && core_rst_n;
+    if (armed && core_low_edges >= 2 && pi_ready_sampled)
+      fail("pi_ready high in core reset");
+    if (cyc < CORE_HISTORY) begin
+      in_valid_history[cyc] = pi_valid && core_rst_n;
+      in_xfer_history[cyc] = transfer;
+    end
+    if (transfer) begin
+      if (sent_total >= SB_WORDS)
+        fail("scoreboard full");
+      sb_word[sent_total] = pi_data;
+      sb_seen[sent_total] = 1'b0;
+      if (fr_fill == 0) begin
+        fr_base[fr_count] = sent_total;
+        fr_len[fr_count] = frame_words;
+        fr_losable[fr_count] = 1'b0;
+      end
+      sent_total++;
+      fr_fill++;
+      if (swaps_seen > 0) begin
+        offset = cyc - swap_edge[(swaps_seen - 1) % MAX_FRAMES] + 6;
+        if (offset >= 6 && offset < 16)
+          word_offset_hits[offset]++;
+      end
+      if (fr_fill >= fr_len[fr_count]) begin
+        fr_last_edge[fr_count] = cyc;
+        fr_count++;
+        fr_fill = 0;
+        if (fr_count >= MAX_FRAMES)
+          fail("frame table full");
+      end
+    end
+    if (!pi_valid || transfer) begin
+      if (fr_count < src_goal && !src_pause && !chance(src_gap)) begin
+        pi_valid <= #(DRIVE_DELAY) 1'b1;
+        pi_data <= #(DRIVE_DELAY) next_word();
+      end else begin
+        pi_valid <= #(DRIVE_DELAY) 1'b0;
+      end
+    end
+
+    // force bus, five edges behind the strobe
+    strobe_history[cyc % 16] = fb_capture && core_rst_n;
+    while (swap_queue.size() > 0 && swap_queue[0] <= cyc - 5) begin
+      fm_swap_edge = swap_queue.pop_front();
+      if (fm_kind == 2)
+        fm_high++;
+      fm_kind = 2;
+      fm_pointer = 0;
+    end
+    if (armed && core_low_edges >= 2 && (fb_valid_sampled || fb_value_sampled != '0 || fb_mask_sampled != '0))
+      fail("force bus active in core reset");
+    strobe_edge = cyc - 5;
+    if (armed && strobe_edge >= fb_check_from) begin
+      expected_valid = strobe_history[strobe_edge % 16];
+      expected_value = '0;
+      expected_mask = '0;
+      if (expected_valid) begin
+        // with STOP_MASK 0 no swap shows at st_req, so a vector that does not continue the
+        // active table is taken as the first read after a swap (of the next table or of none)
+        if (stop_allowed == 8'h00 && fm_kind != 2) begin
+          if (fm_kind == 1 && fm_pointer < pk_count[fm_table]) begin
+            expected_value = table_value[fm_table][fm_pointer];
+            expected_mask = table_mask[fm_table][fm_pointer];
+          end
+          if (fb_value_sampled !== expected_value || fb_mask_sampled !== expected_mask) begin
+            fm_kind = 2;
+            fm_pointer = 0;
+            fm_high = fm_low;
+            hidden_swaps_seen++;
+          end
+          expected_value = '0;
+          expected_mask = '0;
+        end
+        if (fm_kind == 2) begin
+          if (fb_value_sampled == '0 && fb_mask_sampled == '0) begin
+            fm_kind = 0;
+            empty_frames_seen++;
+          end else begin
+            found = -1;
+            for (int j = fm_low; j <= fm_high && j < force_queue.size(); j++)
+              if (found < 0 && table_value[force_queue[j]][0] == fb_value_sampled && table_mask[force_queue[j]][0] == fb_mask_sampled)
+                found = j;
+            if (found < 0)
+              fail($sformatf("force vector %016h/%016h at entry 0 is not the start of an expected table", fb_value_sampled, fb_mask_sampled));
+            fm_kind = 1;
+            fm_table = force_queue[found];
+            fm_low = found + 1;
+            fm_high = found + 1;
+            tables_seen++;
+            if (strobe_edge == fm_swap_edge)
+              edge_strobe_tables++;
+          end
+        end
+        if (fm_kind == 1 && fm_pointer < pk_count[fm_table]) begin
+          expected_value = table_value[fm_table][fm_pointer];
+          expected_mask = table_mask[fm_table][fm_pointer];
+        end
+        if (inject == "force" && strobes_checked == 40)
+          expected_mask = ~expected_mask;
+        if (fm_pointer < 256)
+          fm_pointer++;
+        strobes_checked++;
+        if (swaps_seen > 0) begin
+          offset = strobe_edge - swap_edge[(swaps_seen - 1) % MAX_FRAMES] + 6;
+          if (offset >= 6 && offset < 16)
+            strobe_offset_hits[offset]++;
+        end
+      end
+      if (fb_valid_sampled !== expected_valid)
+        fail($sformatf("fb_valid %b, expected %b for the strobe sampled at edge %0d", fb_valid_sampled, expected_valid, strobe_edge));
+      if (fb_value_sampled !== expected_value || fb_mask_sampled !== expected_mask)
+        fail($sformatf("force vector %016h/%016h, expected %016h/%016h at entry %0d",
+                       fb_value_sampled, fb_mask_sampled, expected_value, expected_mask, fm_pointer - 1));
+    end
+    if (fb_valid_sampled && armed)
+      force_latency_seen = cyc - 1 - last_strobe_edge;
+    if (fb_capture && core_rst_n)
+      last_strobe_edge = cyc - 1;
+
+    if (strobe_on && core_rst_n && core_high_edges >= 8)
+      fb_capture <= #(DRIVE_DELAY) strobe_every > 0 ? (cyc % strobe_every == 0) : chance(strobe_percent);
+    else
+      fb_capture <= #(DRIVE_DELAY) 1'b0;
+  end
+
+  // core reset edges
+  always @(negedge core_rst_n) begin
+    if (armed) begin
+      epoch_losable = 1'b1;
+      fb_check_from = NEVER;
+      fm_kind = 0;
+      fm_pointer = 0;
+      fm_low = force_queue.size();
+      fm_high = force_queue.size();
+      swap_queue.delete();
+      ack_complete = 1'b0;
+      if (hs_packet >= 0 && hs_position > 0)
+        pk_discard[hs_packet] = 1'b1;
+    end
+  end
+
+  always @(posedge core_rst_n) begin
+    if (armed) begin
+      epoch++;
+      epoch_losable = 1'b0;
+      fr_count = 0;
+      fr_fill = 0;
+      swaps_seen = 0;
+      src_goal = 0;
+      for (int l = 0; l < 4; l++) begin
+        lane_frame[l] = 0;
+        lane_index[l] = l;
+      end
+      fb_check_from = cyc + 8;
+    end
+  end
+
+  // stop domains
+  real ack_delay [8];
+  real ack_fall_delay = 1.5;
+
+  task automatic note_ack();
+    if (st_req != '0 && (ack_model & st_req) == st_req && !ack_complete) begin
+      ack_complete = 1'b1;
+      last_ack_time = $realtime;
+      last_ack_cyc = cyc;
+      clk_sel_at_ack = clk_sel;
+    end
+  endtask
+
+  for (genvar domain = 0; domain < 8; domain++) begin : stop_domain
+    always begin
+      @(posedge st_req[domain]);
+      #(ack_delay[domain]);
+      ack_model[domain] = 1'b1;
+      note_ack();
+      if (st_req[domain] !== 1'b0)
+        @(negedge st_req[domain]);
+      #(ack_fall_delay);
+      ack_model[domain] = 1'b0;
+    end
+  end
+
+  // link domain: egress checker, credit return, host packets
+  function automatic logic [127:0] host_flit(input int packet, input int position);
+    logic [127:0] flit;
+    if (position == 0) begin
+      flit = {rnd(), rnd(), rnd(), rnd()};
+      flit[7:0] = pk_type[packet];
+      flit[16:8] = pk_count[packet];
+    end else begin
+      flit = {table_mask[packet][position - 1], table_value[packet][position - 1]};
+    end
+    return flit;
+  endfunction
+
+  task automatic check_packet(input int vc);
+    string error;
+    int lane;
+    int expect_frame;
+    int expect_index;
+    int remaining;
+    int expect_count;
+    int index;
+    int global;
+    logic [255:0] rebuilt;
+    for (int i = 0; i < pkt_len[vc]; i++)
+      dec_flit[i] = pkt_flit[vc][i];
+    dec_len = pkt_len[vc];
+    if (inject == "crc" && packets_checked == 5)
+      dec_flit[1][9] = ~dec_flit[1][9];
+    error = decode_packet();
+    if (error != "")
+      fail($sformatf("packet on VC %0d: %s", vc, error));
+    if (pkt_epoch[vc] != epoch)
+      fail($sformatf("packet on VC %0d from before the core reset completed after it", vc));
+    if (dec_lanes != lanes)
+      fail($sformatf("header LANES %0d, ID register gives %0d", dec_lanes, lanes));
+    if (dec_lane != vc % lanes)
+      fail($sformatf("lane %0d packet on VC %0d", dec_lane, vc));
+    if (!vc_allowed[vc])
+      fail($sformatf("packet on VC %0d, which VC_MASK disables", vc));
+    if (dec_frame >= fr_count)
+      fail($sformatf("packet for frame %0d, only %0d frames complete", dec_frame, fr_count));
+
+    // lane order
+    lane = dec_lane;
+    expect_frame = lane_frame[lane];
+    expect_index = lane_index[lane];
+    while (expect_frame < fr_count && expect_index >= fr_len[expect_frame]) begin
+      expect_frame++;
+      expect_index = lane;
+    end
+    if (dec_frame < expect_frame || (dec_frame == expect_frame && dec_first < expect_index))
+      fail($sformatf("lane %0d sent frame %0d word %0d, expected frame %0d word %0d",
+                     lane, dec_frame, dec_first, expect_frame, expect_index));
+    if (dec_frame != expect_frame || dec_first != expect_index) begin
+      for (int f = expect_frame; f <= dec_frame; f++) begin
+        if (!frame_losable(f) && (f < dec_frame || dec_first > (f == expect_frame ? expect_index : lane)))
+          fail($sformatf("lane %0d skipped words of frame %0d (next expected word %0d, got frame %0d word %0d)",
+                         lane, f, f == expect_frame ? expect_index : lane, dec_frame, dec_first));
+      end
+    end
+    remaining = (fr_len[dec_frame] - 1 - dec_first) / lanes + 1;
+    expect_count = remaining < 8 ? remaining : 8;
+    if (dec_first >= fr_len[dec_frame] || dec_count > expect_count || (dec_count != expect_count && !frame_losable(dec_frame)))
+      fail($sformatf("lane %0d frame %0d word %0d: count %0d, expected %0d", lane, dec_frame, dec_first, dec_count, expect_count));
+    lane_frame[lane] = dec_frame;
+    lane_index[lane] = dec_first + dec_count * lanes;
+
+    // words
+    for (int k = 0; k < dec_count; k++) begin
+      index = dec_first + k * lanes;
+      global = fr_base[dec_frame] + index;
+      if (sb_seen[global])
+        fail($sformatf("frame %0d word %0d received twice", dec_frame, index));
+      rebuilt = dec_xor[k] ^ (index == 0 ? '0 : sb_word[global - 1]);
+      if (inject == "word" && packets_checked == 3 && k == 0)
+        rebuilt[200] = ~rebuilt[200];
+      if (rebuilt != sb_word[global])
+        fail($sformatf("frame %0d word %0d is %064h, sent %064h", dec_frame, index, rebuilt, sb_word[global]));
+      sb_seen[global] = 1'b1;
+    end
+    if (epoch == 0 && dec_frame < MAX_FRAMES)
+      frame_last_flit[dec_frame] = lcyc;
+    packets_checked++;
+  endtask
+
+  // a link reset pulse can fall between two link edges, and the adapter still sees it
+  bit link_pulse = 1'b0;
+
+  // a return for a flit that the adapter never held
+  bit spurious_credit = 1'b0;
+
+  always @(negedge link_rst_n)
+    link_pulse = 1'b1;
+
+  always @(posedge clk_link) begin
+    bit transfer;
+    bit available;
+    bit adapter_reset;
+    int vc;
+    bit returned;
+
+    lcyc = lcyc + 1;
+    adapter_reset = !link_rst_n || link_pulse;
+    link_pulse = 1'b0;
+    if (!link_rst_n) begin
+      link_low_edges++;
+      link_high_edges = 0;
+    end else begin
+      link_high_edges++;
+      link_low_edges = 0;
+    end
+    if (!core_rst_n)
+      core_low_link_edges++;
+    else
+      core_low_link_edges = 0;
+
+    // the adapter is reset with the link
+    if (armed && adapter_reset) begin
+      for (int v = 0; v < 8; v++) begin
+        outstanding[v] = 0;
+        credit_head[v] = credit_tail[v];
+        pkt_len[v] = 0;
+      end
+      if (hs_packet >= 0 && hs_position > 0) begin
+        pk_dropped[hs_packet] = 1'b1;
+        hs_packet = -1;
+      end
+    end
+
+    // credit availability at the start of this cycle
+    available = 1'b1;
+    for (int v = 0; v < 8; v++)
+      if (vc_allowed[v] && outstanding[v] >= 8)
+        available = 1'b0;
+    if (lcyc < LINK_HISTORY) begin
+      eg_credit_history[lcyc] = available;
+      eg_flit_history[lcyc] = lk_tx_valid_sampled && !adapter_reset;
+    end
+
+    // egress flits
+    if (armed && link_low_edges >= 2 && lk_tx_valid_sampled)
+      fail("lk_tx_valid high in link reset");
+    if (armed && lk_tx_valid_sampled && !adapter_reset) begin
+      vc = lk_tx_vc_sampled;
+      flits_seen++;
+      outstanding[vc]++;
+      if (outstanding[vc] > max_outstanding)
+        max_outstanding = outstanding[vc];
+      if (outstanding[vc] > 8)
+        fail($sformatf("credit overflow on VC %0d: %0d flits held by the adapter", vc, outstanding[vc]));
+      credit_due[vc][credit_tail[vc] % 32] = lcyc + credit_delay + (credit_jitter > 0 ? rnd() % credit_jitter : 0);
+      credit_tail[vc]++;
+      if (lk_tx_last_sampled && lk_tx_data_sampled == '1) begin
+        if (pkt_len[vc] == 0)
+          fail($sformatf("abort flit on VC %0d with no open packet", vc));
+        if (core_rst_n && pkt_epoch[vc] == epoch)
+          fail($sformatf("abort flit on VC %0d without a core reset", vc));
+        aborts_seen++;
+        pkt_len[vc] = 0;
+      end else begin
+        if (pkt_len[vc] > 0 && pkt_epoch[vc] != epoch)
+          fail($sformatf("packet on VC %0d open across the core reset was not aborted", vc));
+        if (pkt_len[vc] == 0) begin
+          pkt_epoch[vc] = epoch;
+          if (epoch == 0 && lk_tx_data_sampled[31:16] < MAX_FRAMES && frame_first_flit[lk_tx_data_sampled[31:16]] < 0)
+            frame_first_flit[lk_tx_data_sampled[31:16]] = lcyc;
+        end
+        if (pkt_len[vc] >= PACKET_FLITS)
+          fail($sformatf("packet on VC %0d longer than %0d flits", vc, PACKET_FLITS));
+        pkt_flit[vc][pkt_len[vc]] = lk_tx_data_sampled;
+        pkt_len[vc]++;
+        if (lk_tx_last_sampled) begin
+          check_packet(vc);
+          pkt_len[vc] = 0;
+        end
+      end
+    end
+
+    // credit return
+    returned = 1'b0;
+    if (!adapter_reset && spurious_credit) begin
+      lk_cr_valid <= #(DRIVE_DELAY) 1'b1;
+      lk_cr_vc <= #(DRIVE_DELAY) 3'd0;
+      spurious_credit = 1'b0;
+      returned = 1'b1;
+    end
+    if (!adapter_reset) begin
+      for (int i = 0; i < 8 && !returned; i++) begin
+        vc = (credit_rr + i) % 8;
+        if (credit_head[vc] != credit_tail[vc] && !credit_hold[vc] && credit_due[vc][credit_head[vc] % 32] <= lcyc) begin
+          credit_head[vc]++;
+          outstanding[vc]--;
+          lk_cr_valid <= #(DRIVE_DELAY) 1'b1;
+          lk_cr_vc <= #(DRIVE_DELAY) vc[2:0];
+          credit_rr = vc + 1;
+          returned = 1'b1;
+        end
+      end
+    end
+    if (!returned)
+      lk_cr_valid <= #(DRIVE_DELAY) 1'b0;
+
+    // host packets
+    transfer = lk_rx_valid && lk_rx_ready_sampled && !adapter_reset && core_rst_n;
+    if (armed && (link_low_edges >= 2 || core_low_link_edges >= 2) && lk_rx_ready_sampled)
+      fail("lk_rx_ready high in reset");
+    if (transfer) begin
+      if (hs_position == pk_entries[hs_packet]) begin
+        if (pk_good[hs_packet] && !pk_discard[hs_packet])
+          force_queue.push_back(hs_packet);
+        hs_packet = -1;
+      end else begin
+        hs_position++;
+      end
+    end
+    if (!lk_rx_valid || transfer || hs_packet < 0) begin
+      if (hs_packet < 0 && hs_next < pk_total) begin
+        hs_packet = hs_next;
+        hs_next++;
+        hs_position = 0;
+      end
+      if (hs_packet >= 0 && !chance(rx_gap)) begin
+        lk_rx_valid <= #(DRIVE_DELAY) 1'b1;
+        lk_rx_data <= #(DRIVE_DELAY) host_flit(hs_packet, hs_position);
+        lk_rx_last <= #(DRIVE_DELAY) hs_position == pk_entries[hs_packet];
+      end else begin
+        lk_rx_valid <= #(DRIVE_DELAY) 1'b0;
+        lk_rx_last <= #(DRIVE_DELAY) 1'b0;
+        lk_rx_data <= #(DRIVE_DELAY) '0;
+      end
+    end
+  end
+
+  // ring master
+  logic [7:0] ring_buffer [8];
+  logic [7:0] ring_frame [8];
+  int ring_fill = 0;
+  int ring_frame_len = 0;
+  int ring_frames = 0;
+  int ring_low_edges = 0;
+
+  always @(posedge clk_ring) begin
+    if (!ring_rst_n)
+      ring_low_edges++;
+    else
+      ring_low_edges = 0;
+    if (armed && ring_low_edges >= 2 && rg_out_valid_sampled)
+      fail("rg_out_valid high in ring reset");
+    if (rg_out_valid_sampled === 1'b1) begin
+      if (ring_fill < 8)
+        ring_buffer[ring_fill] = rg_out_data_sampled;
+      ring_fill++;
+    end else if (ring_fill > 0) begin
+      ring_frame = ring_buffer;
+      ring_frame_len = ring_fill;
+      ring_frames++;
+      ring_fill = 0;
+    end
+  end
+
+  task automatic ring_send(input logic [7:0] bytes [6], input int count);
+    for (int i = 0; i < count; i++) begin
+      @(posedge clk_ring);
+      rg_in_valid <= #(DRIVE_DELAY) 1'b1;
+      rg_in_data <= #(DRIVE_DELAY) bytes[i];
+    end
+    @(posedge clk_ring);
+    rg_in_valid <= #(DRIVE_DELAY) 1'b0;
+    rg_in_data <= #(DRIVE_DELAY) '0;
+  endtask
+
+  task automatic ring_exchange(input logic [7:0] bytes [6], input int count, output logic [7:0] reply [6]);
+    int frames_before;
+    int waited;
+    frames_before = ring_frames;
+    ring_send(bytes, count);
+    waited = 0;
+    while (ring_frames == frames_before) begin
+      @(posedge clk_ring);
+      waited++;
+      if (waited > 20)
+        fail($sformatf("no ring frame back for a frame of %0d bytes", count));
+    end
+    if (ring_frame_len != count)
+      fail($sformatf("ring frame of %0d bytes came back with %0d", count, ring_frame_len));
+    for (int i = 0; i < 6; i++)
+      reply[i] = ring_frame[i];
+  endtask
+
+  function automatic void ring_bytes(output logic [7:0] bytes [6], input logic [1:0] operation,
+                                     input logic [5:0] hops, input logic [7:0] address, input logic [31:0] data);
+    bytes[0] = {operation, hops};
+    bytes[1] = address;
+    bytes[2] = data[7:0];
+    bytes[3] = data[15:8];
+    bytes[4] = data[23:16];
+    bytes[5] = data[31:24];
+  endfunction
+
+  function automatic bit same_bytes(input logic [7:0] left [6], input logic [7:0] right [6], input int count);
+    for (int i = 0; i < count; i++)
+      if (left[i] !== right[i])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic ring_write(input logic [7:0] address, input logic [31:0] data);
+    logic [7:0] bytes [6];
+    logic [7:0] reply [6];
+    ring_bytes(bytes, 2'd0, 6'd0, address, data);
+    ring_exchange(bytes, 6, reply);
+    bytes[0] = 8'h80;
+    if (!same_bytes(reply, bytes, 6))
+      fail($sformatf("write of register %02h not returned as write done", address));
+  endtask
+
+  task automatic ring_read(input logic [7:0] address, output logic [31:0] data);
+    logic [7:0] bytes [6];
+    logic [7:0] reply [6];
+    ring_bytes(bytes, 2'd1, 6'd0, address, 32'h0);
+    ring_exchange(bytes, 6, reply);
+    if (reply[0] != 8'hc0 || reply[1] != address)
+      fail($sformatf("read of register %02h returned op/hops %02h address %02h", address, reply[0], reply[1]));
+    data = {reply[5], reply[4], reply[3], reply[2]};
+  endtask
+
+  task automatic ring_expect(input logic [7:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    ring_read(address, data);
+    if (inject == "ring" && address == 8'h01)
+      expected = ~expected;
+    if (data !== expected)
+      fail($sformatf("register %02h (%s) reads %08h, expected %08h", address, what, data, expected));
+  endtask
+
+  // the core uses a written value at most 4 ring plus 4 core cycles after the done frame
+  task automatic config_write(input logic [7:0] address, input logic [31:0] data);
+    ring_write(address, data);
+    repeat (5) @(posedge clk_ring);
+    repeat (6) @(posedge clk_core_out);
+  endtask
+
+  // helpers
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge clk_core_out);
+  endtask
+
+  task automatic link_cycles(input int count);
+    repeat (count) @(posedge clk_link);
+  endtask
+
+  function automatic bit frame_delivered(input int frame);
+    for (int n = 0; n < fr_len[frame]; n++)
+      if (!sb_seen[fr_base[frame] + n])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit frames_delivered();
+    for (int f = 0; f < fr_count; f++)
+      if (!frame_losable(f))
+        for (int n = 0; n < fr_len[f]; n++)
+          if (!sb_seen[fr_base[f] + n])
+            return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic string first_missing();
+    for (int f = 0; f < fr_count; f++)
+      if (!frame_losable(f))
+        for (int n = 0; n < fr_len[f]; n++)
+          if (!sb_seen[fr_base[f] + n])
+            return $sformatf("frame %0d word %0d", f, n);
+    return "none";
+  endfunction
+
+  function automatic bit packets_open();
+    for (int v = 0; v < 8; v++)
+      if (pkt_len[v] != 0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic send_frames(input int count);
+    src_goal = fr_count + count + (fr_fill > 0 ? 1 : 0);
+  endtask
+
+  task automatic wait_frames(input real timeout_ns);
+    real start;
+    start = $realtime;
+    while (fr_count < src_goal) begin
+      core_cycles(16);
+      if ($realtime - start > timeout_ns)
+        fail($sformatf("probe source stuck at frame %0d word %0d of %0d frames", fr_count, fr_fill, src_goal));
+    end
+  endtask
+
+  task automatic drain(input real timeout_ns);
+    real start;
+    start = $realtime;
+    wait_frames(timeout_ns);
+    while (!frames_delivered() || packets_open()) begin
+      link_cycles(32);
+      if ($realtime - start > timeout_ns)
+        fail($sformatf("egress drain timed out, first missing %s", first_missing()));
+    end
+    link_cycles(64);
+  endtask
+
+  task automatic wait_swaps(input int count, input real timeout_ns);
+    real start;
+    int target;
+    start = $realtime;
+    target = swaps_seen + count;
+    while (swaps_seen < target) begin
+      core_cycles(4);
+      if ($realtime - start > timeout_ns)
+        fail($sformatf("swap %0d did not come", target));
+    end
+  endtask
+
+  // with feed set, frames keep coming so that a committed table can reach the active half
+  task automatic wait_host_idle(input real timeout_ns, input bit feed = 1'b0);
+    real start;
+    start = $realtime;
+    while (hs_packet >= 0 || hs_next < pk_total) begin
+      link_cycles(8);
+      if (feed && fr_count >= src_goal)
+        send_frames(1);
+      if ($realtime - start > timeout_ns)
+        fail($sformatf("host packet %0d not accepted", hs_packet));
+    end
+  endtask
+
+  function automatic int add_table(input int count, input int entries, input int packet_type, input bit good);
+    int packet;
+    packet = pk_total;
+    if (packet >= MAX_PACKETS)
+      return -1;
+    pk_type[packet] = packet_type;
+    pk_count[packet] = count;
+    pk_entries[packet] = entries;
+    pk_good[packet] = good;
+    pk_discard[packet] = 1'b0;
+    pk_dropped[packet] = 1'b0;
+    for (int e = 0; e < entries && e < 256; e++) begin
+      table_value[packet][e] = {rnd(), rnd()};
+      table_mask[packet][e] = {rnd(), rnd() | 32'h1};
+    end
+    pk_total++;
+    return packet;
+  endfunction
+
+  task automatic queue_table(input int count);
+    if (add_table(count, count, 8'hf0, 1'b1) < 0)
+      fail("host packet table full");
+  endtask
+
+  task automatic set_mode(input bit reduced);
+    clk_sel = reduced;
+    link_half = reduced ? 1.0 : 0.5;
+  endtask
+
+  task automatic start_ack_delays(input real delay);
+    for (int i = 0; i < 8; i++)
+      ack_delay[i] = delay;
+  endtask
+
+  // bring-up: resets released one domain at a time, then LANES from the ID register
+  task automatic bring_up();
+    logic [31:0] id;
+    #20.37;
+    ring_rst_n = 1'b1;
+    #3.11;
+    link_rst_n = 1'b1;
+    #2.23;
+    core_rst_n = 1'b1;
+    repeat (4) @(posedge clk_ring);
+    ring_read(8'h00, id);
+    if (id[31:8] != 24'h50e001 || id[7:0] < 1 || id[7:0] > 4)
+      fail($sformatf("ID register %08h", id));
+    lanes = id[7:0];
+    for (int l = 0; l < 4; l++) begin
+      lane_frame[l] = 0;
+      lane_index[l] = l;
+    end
+    core_cycles(8);
+    armed = 1'b1;
+    $display("LANES %0d", lanes);
+  endtask
+
+  // end of run checks
+  task automatic finish_run();
+    if (fr_fill != 0)
+      fail("probe source stopped inside a frame");
+    if (!frames_delivered())
+      fail($sformatf("words not delivered, first %s", first_missing()));
+    if (packets_open())
+      fail("egress packet left open");
+    if (fm_low < force_queue.size())
+      fail($sformatf("%0d of %0d committed force tables never seen on the force bus",
+                     force_queue.size() - fm_low, force_queue.size()));
+    $display("sent %0d words in %0d swaps, %0d packets, %0d flits, %0d aborts, %0d strobes, %0d tables seen, max %0d flits outstanding",
+             sent_total, swaps_seen, packets_checked, flits_seen, aborts_seen, strobes_checked, tables_seen, max_outstanding);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // runs
+  task automatic run_workload();
+    int start_cycle;
+    int cycles;
+    int words;
+    int edge_first;
+    int edge_last;
+    int frame;
+    int excluded_until;
+    int flits;
+    int link_window;
+    bit in_window;
+
+    start_cycle = cyc;
+    credit_delay = 6;
+    credit_jitter = 3;
+    start_ack_delays(2.0);
+    strobe_on = 1'b1;
+    strobe_percent = 40;
+    for (int t = 0; t < 4; t++)
+      queue_table(64);
+    src_mode = 0;
+    send_frames(6);
+    drain(40000.0);
+
+    // ingress: edges with pi_valid high, leaving out the edges after a frame's last
+    // word up to and including the swap edge that frees the half
+    cycles = 0;
+    words = 0;
+    edge_first = start_cycle;
+    edge_last = fr_last_edge[fr_count - 1];
+    frame = 0;
+    excluded_until = -1;
+    for (int t = edge_first; t <= edge_last && t < CORE_HISTORY; t++) begin
+      if (frame < fr_count && t > fr_last_edge[frame] && frame < swaps_seen) begin
+        excluded_until = swap_edge[frame];
+        frame++;
+      end
+      if (t > excluded_until && in_valid_history[t]) begin
+        cycles++;
+        if (in_xfer_history[t])
+          words++;
+      end
+    end
+    $display("FIGURE ingress_rate_pct %0d", cycles > 0 ? (100 * words) / cycles : 0);
+
+    // egress: link cycles from the first flit of a frame to the trailer of its last
+    // packet, for any frame, counted only when every enabled VC had a credit left at the
+    // adapter at the start of the cycle; flits counted in those cycles alone
+    flits = 0;
+    link_window = 0;
+    for (int t = 1; t < lcyc && t < LINK_HISTORY; t++) begin
+      in_window = 1'b0;
+      for (int f = 0; f < fr_count && f < MAX_FRAMES; f++)
+        if (frame_first_flit[f] >= 0 && t >= frame_first_flit[f] && t <= frame_last_flit[f])
+          in_window = 1'b1;
+      if (in_window && eg_credit_history[t]) begin
+        link_window++;
+        if (eg_flit_history[t])
+          flits++;
+      end
+    end
+    $display("FIGURE egress_rate_pct %0d", link_window > 0 ? (100 * flits) / link_window : 0);
+    $display("FIGURE cycles %0d", cyc - start_cycle);
+  endtask
+
+  task automatic mid_traffic_setup();
+    config_write(8'h02, 32'd64);
+    frame_words = 64;
+    credit_delay = 24;
+    credit_jitter = 8;
+    start_ack_delays(3.0);
+    strobe_on = 1'b1;
+    strobe_percent = 30;
+    src_mode = 2;
+    src_gap = 10;
+    rx_gap = 40;
+    queue_table(40);
+    queue_table(256);
+    send_frames(2);
+  endtask
+
+  task automatic wait_mid_traffic(input real timeout_ns);
+    real start;
+    int busy;
+    start = $realtime;
+    busy = 0;
+    while (!(hs_packet >= 0 && hs_position > 20 && hs_position < 200 && busy >= 3 && lk_tx_valid_sampled && fr_fill > 8)) begin
+      @(posedge clk_link);
+      busy = 0;
+      for (int v = 0; v < 8; v++)
+        busy += outstanding[v];
+      if ($realtime - start > timeout_ns)
+        fail("traffic never reached the mid-traffic state for the reset");
+    end
+    #0.29;
+  endtask
+
+  // pi_ready must rise in the first cycle after the two-stage synchronizer releases
+  task automatic wait_ready_after_reset();
+    int edges;
+    int link_edges;
+    edges = 0;
+    link_edges = 0;
+    fork
+      begin
+        while (!(pi_valid && pi_ready_sampled)) begin
+          @(posedge clk_core_out);
+          edges++;
+          if (edges > 5)
+            fail($sformatf("no word accepted %0d core edges after the core reset", edges));
+        end
+      end
+      begin
+        while (!(lk_rx_valid && lk_rx_ready_sampled)) begin
+          @(posedge clk_link);
+          link_edges++;
+          if (link_edges > 40)
+            fail("no host flit accepted 40 link edges after the reset");
+        end
+      end
+    join
+    $display("first access after release: pi_ 5 core edges allowed, took %0d; lk_rx_ took %0d link edges", edges, link_edges);
+  endtask
+
+  task automatic run_reset_core();
+    mid_traffic_setup();
+    wait_mid_traffic(20000.0);
+    $display("core reset with %0d flits of host packet %0d accepted", hs_position, hs_packet);
+    core_rst_n = 1'b0;
+    #40.0;
+    core_rst_n = 1'b1;
+    wait_ready_after_reset();
+    queue_table(20);
+    queue_table(100);
+    send_frames(3);
+    wait_host_idle(20000.0, 1'b1);
+    core_cycles(64);
+    send_frames(2);
+    drain(40000.0);
+
+    // the rest of the cut host packet is discarded, not parsed
+    repeat (20) @(posedge clk_ring);
+    ring_expect(8'h13, 32'h0, "FORCE_DROPS after a cut host packet");
+
+    reset_open_packets();
+    reset_acknowledged_swap();
+  endtask
+
+  // both lanes stopped inside a packet, with no credit on either VC at the core reset
+  task automatic reset_open_packets();
+    real start;
+    int aborts_before;
+    config_write(8'h02, 32'd32);
+    frame_words = 32;
+    config_write(8'h04, 32'h03);
+    vc_allowed = 8'h03;
+    src_mode = 0;
+    src_gap = 0;
+    credit_delay = 4;
+    credit_jitter = 2;
+    credit_hold[0] = 1'b1;
+    credit_hold[1] = 1'b1;
+    send_frames(1);
+    start = $realtime;
+    while (!(outstanding[0] == 8 && outstanding[1] == 8 && pkt_len[0] > 0 && pkt_len[1] > 0)) begin
+      link_cycles(1);
+      if ($realtime - start > 5000.0)
+        fail("packets on VC 0 and VC 1 never stalled open");
+    end
+    link_cycles(20);
+    aborts_before = aborts_seen;
+    $display("core reset with packets of %0d and %0d flits open on VC 0 and VC 1", pkt_len[0], pkt_len[1]);
+    core_rst_n = 1'b0;
+
+    // VC 1 gets its credits back during the reset and VC 0 only after it
+    #10.0;
+    credit_hold[1] = 1'b0;
+    #30.0;
+    if (pkt_len[1] != 0)
+      fail("no abort on VC 1 during the core reset once it had a credit");
+    if (pkt_len[0] == 0 || aborts_seen != aborts_before + 1)
+      fail($sformatf("%0d aborts during the core reset, expected one on VC 1", aborts_seen - aborts_before));
+    core_rst_n = 1'b1;
+
+    // the abort on VC 0 stays pending well past the release of the joint reset
+    #100.0;
+    if (pkt_len[0] == 0)
+      fail("abort on VC 0 sent without a credit");
+    credit_hold[0] = 1'b0;
+    start = $realtime;
+    while (pkt_len[0] != 0) begin
+      link_cycles(1);
+      if ($realtime - start > 200.0)
+        fail("no abort on VC 0 after its credits returned");
+    end
+    link_cycles(50);
+    if (aborts_seen != aborts_before + 2)
+      fail($sformatf("%0d aborts for two open packets", aborts_seen - aborts_before));
+    config_write(8'h04, 32'hff);
+    vc_allowed = 8'hff;
+    check_every_credit();
+  endtask
+
+  // the domains keep their acknowledgments up through the reset. the requests must not rise
+  // again before these have fallen, and the swap edge waits for new ones.
+  task automatic reset_acknowledged_swap();
+    real start;
+    config_write(8'h02, 32'd4);
+    frame_words = 4;
+    src_mode = 2;
+    start_ack_delays(1.0);
+    ack_fall_delay = 50.0;
+    send_frames(1);
+    start = $realtime;
+    while (!ack_complete) begin
+      #0.1;
+      if ($realtime - start > 5000.0)
+        fail("no acknowledged swap request for the core reset");
+    end
+    #0.2;
+    if (st_req == '0)
+      fail("requests fell before the core reset");
+    core_rst_n = 1'b0;
+    #30.0;
+    core_rst_n = 1'b1;
+    core_cycles(2);
+    if (ack_model == '0)
+      fail("acknowledgments fell before the core release");
+    send_frames(3);
+    wait_swaps(3, 20000.0);
+    ack_fall_delay = 1.5;
+    drain(20000.0);
+  endtask
+
+  task automatic wait_link_ready();
+    int link_edges;
+    link_edges = 0;
+    while (!(lk_rx_valid && lk_rx_ready_sampled)) begin
+      @(posedge clk_link);
+      link_edges++;
+      if (link_edges > 40)
+        fail("no host flit accepted 40 link edges after the link reset");
+    end
+    $display("first host flit after the link reset accepted after %0d link edges", link_edges);
+  endtask
+
+  task automatic run_reset_link();
+    real start;
+    mid_traffic_setup();
+    send_frames(4);
+    start = $realtime;
+    while (fm_low < force_queue.size() || hs_packet != 1) begin
+      link_cycles(8);
+      if ($realtime - start > 30000.0)
+        fail("first table never seen before the link reset");
+    end
+    wait_mid_traffic(20000.0);
+    queue_table(30);
+    $display("link reset with %0d flits of host packet %0d accepted", hs_position, hs_packet);
+    for (int f = 0; f < fr_count; f++)
+      for (int n = 0; n < fr_len[f]; n++)
+        if (!sb_seen[fr_base[f] + n])
+          fr_losable[f] = 1'b1;
+    link_rst_n = 1'b0;
+    #40.0;
+    link_rst_n = 1'b1;
+    wait_link_ready();
+    core_cycles(30);
+    for (int f = 0; f < swaps_seen && f < fr_count; f++)
+      for (int n = 0; n < fr_len[f]; n++)
+        if (!sb_seen[fr_base[f] + n])
+          fr_losable[f] = 1'b1;
+    send_frames(3);
+    wait_host_idle(20000.0, 1'b1);
+    core_cycles(64);
+    send_frames(2);
+    drain(40000.0);
+    if (!pk_dropped[1])
+      fail("host packet 1 was not cut by the link reset");
+
+    // link reset pulses shorter than a REDUCED link period inside core resets, one
+    // between two link edges and one across an edge
+    set_mode(1'b1);
+    core_cycles(40);
+    for (int k = 0; k < 2; k++) begin
+      send_frames(2);
+      wait_busy_link(20000.0);
+      core_rst_n = 1'b0;
+      #12.0;
+      @(posedge clk_link);
+      #(k == 0 ? 0.3 : 1.5);
+      link_rst_n = 1'b0;
+      #1.1;
+      link_rst_n = 1'b1;
+      #12.0;
+      core_rst_n = 1'b1;
+      core_cycles(20);
+      send_frames(2);
+      drain(40000.0);
+    end
+    check_every_credit();
+    set_mode(1'b0);
+    core_cycles(40);
+  endtask
+
+  task automatic wait_busy_link(input real timeout_ns);
+    real start;
+    int busy;
+    start = $realtime;
+    busy = 0;
+    while (!(busy >= 3 && packets_open())) begin
+      @(posedge clk_link);
+      busy = 0;
+      for (int v = 0; v < 8; v++)
+        busy += outstanding[v];
+      if ($realtime - start > timeout_ns)
+        fail("no credits in use for the reset");
+    end
+  endtask
+
+  task automatic run_reset_ring();
+    logic [7:0] bytes [6];
+    logic [31:0] value;
+    config_write(8'h02, 32'd32);
+    config_write(8'h04, 32'h0f);
+    config_write(8'h03, 32'h3f);
+    frame_words = 32;
+    vc_allowed = 8'h0f;
+    stop_allowed = 8'h3f;
+    credit_delay = 20;
+    start_ack_delays(2.5);
+    strobe_on = 1'b1;
+    strobe_percent = 25;
+    src_mode = 2;
+    rx_gap = 30;
+    send_frames(4);
+    wait_frames(20000.0);
+    while (swaps_seen < fr_count) begin
+      link_cycles(1);
+      if ($realtime > 40000.0)
+        fail("ring reset setup: frames not swapped");
+    end
+    queue_table(256);
+    while (!(hs_packet >= 0 && hs_position > 20))
+      link_cycles(1);
+
+    // a write of FRAME cut by the reset must have no effect
+    ring_bytes(bytes, 2'd0, 6'd0, 8'h02, 32'd8);
+    fork
+      ring_send(bytes, 3);
+    join_none
+    repeat (2) @(posedge clk_ring);
+    #3.3;
+    ring_rst_n = 1'b0;
+    vc_allowed = 8'hff;
+    stop_allowed = 8'hff;
+    #60.0;
+    ring_rst_n = 1'b1;
+
+    // first frame once the synchronizer has released
+    repeat (3) @(posedge clk_ring);
+    ring_expect(8'h02, 32'h100, "FRAME after ring reset");
+    ring_expect(8'h01, 32'h1, "CTRL after ring reset");
+    ring_expect(8'h03, 32'hff, "STOP_MASK after ring reset");
+    ring_expect(8'h04, 32'hff, "VC_MASK after ring reset");
+    core_cycles(20);
+    frame_words = 256;
+    src_mode = 2;
+    send_frames(2);
+    queue_table(16);
+    wait_host_idle(20000.0, 1'b1);
+    drain(60000.0);
+  endtask
+
+  task automatic swap_sweep(input bit reduced, input int steps);
+    real period;
+    set_mode(reduced);
+    core_cycles(40);
+    period = reduced ? 1.25 : 2.0 * hi_half;
+    for (int k = 0; k < steps; k++) begin
+      for (int i = 0; i < 6; i++)
+        ack_delay[i] = 0.61;
+      ack_delay[6] = 2.0 * period + (0.05 + 0.1 * k) * period;
+      send_frames(1);
+      wait_swaps(1, 10000.0);
+    end
+  endtask
+
+  task automatic run_swap_latency();
+    config_write(8'h02, 32'd4);
+    config_write(8'h03, 32'h7f);
+    frame_words = 4;
+    stop_allowed = 8'h7f;
+    ack_forced[7] = 1'b1;
+    src_mode = 2;
+    credit_delay = 4;
+    send_frames(1);
+    wait_swaps(1, 10000.0);
+    swap_sweep(1'b0, 10);
+    $display("FULL swap latency at most %0.2f cycles", max_swap_latency);
+    max_swap_latency = 0.0;
+    swap_sweep(1'b1, 10);
+    $display("REDUCED swap latency at most %0.2f cycles", max_swap_latency);
+
+    // one domain acknowledges long after the others
+    set_mode(1'b0);
+    core_cycles(40);
+    max_swap_latency = 0.0;
+    for (int k = 0; k < 3; k++) begin
+      ack_delay[6] = (k == 0 ? 10.3 : k == 1 ? 31.7 : 75.2) * 2.0 * hi_half;
+      send_frames(1);
+      wait_swaps(1, 20000.0);
+    end
+    $display("late acknowledgment: swap latency at most %0.2f cycles", max_swap_latency);
+
+    // readout still draining: incompressible frame behind slow credits
+    set_mode(1'b0);
+    config_write(8'h02, 32'd32);
+    frame_words = 32;
+    src_mode = 0;
+    credit_delay = 60;
+    max_swap_latency = 0.0;
+    draining_swaps = 0;
+    for (int k = 0; k < 4; k++) begin
+      ack_delay[6] = (0.3 + 0.23 * k);
+      send_frames(1);
+      wait_swaps(1, 20000.0);
+    end
+    $display("swap latency at most %0.2f cycles with the previous frame still on the link at %0d of 4 swaps",
+             max_swap_latency, draining_swaps);
+    if (draining_swaps == 0)
+      fail("no swap came while the previous frame was still draining");
+    credit_delay = 4;
+    drain(40000.0);
+
+    // no stop domains: the swap follows directly
+    config_write(8'h03, 32'h00);
+    stop_allowed = 8'h00;
+    ack_forced[7] = 1'b0;
+    send_frames(3);
+    drain(20000.0);
+  endtask
+
+  task automatic run_swap_offsets();
+    real period;
+    config_write(8'h02, 32'd8);
+    frame_words = 8;
+    period = 2.0 * hi_half;
+    src_mode = 2;
+    strobe_on = 1'b1;
+    strobe_every = 1;
+    credit_delay = 3;
+    for (int d = 0; d < 10; d++) begin
+      start_ack_delays(0.05 + d * 0.77 * period);
+      if (d % 3 == 0)
+        queue_table(12 + d);
+      src_gap = (d % 2) ? 30 : 0;
+      send_frames(2);
+      wait_swaps(2, 20000.0);
+    end
+    drain(20000.0);
+    for (int o = 0; o <= 8; o++) begin
+      $display("swap edge %0d: %0d strobes, %0d words accepted", o - 6, strobe_offset_hits[o], word_offset_hits[o]);
+      if (strobe_offset_hits[o] == 0)
+        fail($sformatf("no capture strobe at offset %0d from a swap edge", o - 6));
+    end
+    $display("%0d new tables read from entry 0 by a strobe at the swap edge", edge_strobe_tables);
+    if (edge_strobe_tables == 0)
+      fail("no strobe at a swap edge read entry 0 of a new table");
+  endtask
+
+  task automatic fast_tables(input bit reduced, input int count);
+    set_mode(reduced);
+    core_cycles(20);
+    for (int t = 0; t < count; t++)
+      queue_table(256);
+    send_frames(reduced ? 300 : 200);
+    wait_host_idle(60000.0, 1'b1);
+    core_cycles(40);
+    send_frames(8);
+    wait_frames(20000.0);
+  endtask
+
+  task automatic run_force_tables();
+    logic [31:0] status;
+    config_write(8'h02, 32'd1);
+    config_write(8'h03, 32'h01);
+    frame_words = 1;
+    stop_allowed = 8'h01;
+    start_ack_delays(DRIVE_DELAY);
+    src_mode = 2;
+    credit_delay = 2;
+    credit_jitter = 0;
+    strobe_on = 1'b1;
+    strobe_every = 1;
+    rx_gap = 0;
+    fast_tables(1'b0, 5);
+    fast_tables(1'b1, 3);
+    set_mode(1'b0);
+    drain(60000.0);
+
+    // short tables, then swaps with no new table
+    queue_table(1);
+    queue_table(3);
+    wait_host_idle(5000.0);
+    core_cycles(40);
+    send_frames(4);
+    drain(10000.0);
+    send_frames(4);
+    drain(10000.0);
+    if (empty_frames_seen == 0)
+      fail("no empty table seen after swaps without a table");
+
+    // second table held while the shadow half is full
+    queue_table(5);
+    queue_table(7);
+    core_cycles(600);
+    ring_read(8'h10, status);
+    if (!status[16])
+      fail($sformatf("STATUS %08h: shadow table not full with a table committed", status));
+    if (hs_next < pk_total || hs_packet < 0)
+      $display("note: second table fully accepted into the host FIFO while held");
+    send_frames(3);
+    wait_host_idle(5000.0);
+    core_cycles(40);
+    send_frames(3);
+    drain(10000.0);
+
+    // with STOP_MASK 0 the header is offered in steps of one core cycle around the word that
+    // completes the frame, so that one step meets the cycle in which the swap is decided
+    config_write(8'h03, 32'h00);
+    stop_allowed = 8'h00;
+    for (int offset = -8; offset <= 8; offset++) begin
+      send_frames(1);
+      drain(10000.0);
+      src_pause = 1'b1;
+      send_frames(1);
+      if (offset < 0) begin
+        queue_table(2);
+        core_cycles(-offset);
+        src_pause = 1'b0;
+      end else begin
+        src_pause = 1'b0;
+        core_cycles(offset);
+        queue_table(2);
+      end
+      wait_host_idle(5000.0);
+      drain(10000.0);
+    end
+    send_frames(2);
+    drain(10000.0);
+    $display("STOP_MASK 0: %0d swaps found on the force bus", hidden_swaps_seen);
+    config_write(8'h03, 32'h01);
+    stop_allowed = 8'h01;
+  endtask
+
+  task automatic run_force_latency();
+    logic [31:0] status;
+    config_write(8'h02, 32'd16);
+    frame_words = 16;
+    src_mode = 2;
+    start_ack_delays(1.0);
+    queue_table(200);
+    wait_host_idle(5000.0);
+    core_cycles(50);
+    send_frames(1);
+    wait_swaps(1, 10000.0);
+    strobe_on = 1'b1;
+    for (int gap = 13; gap >= 6; gap--) begin
+      strobe_every = gap;
+      core_cycles(60);
+    end
+    strobe_on = 1'b0;
+    core_cycles(10);
+    if (force_latency_seen != 5)
+      fail($sformatf("force latency %0d cycles", force_latency_seen));
+    set_mode(1'b1);
+    core_cycles(40);
+    strobe_on = 1'b1;
+    strobe_every = 7;
+    queue_table(50);
+    wait_host_idle(5000.0);
+    core_cycles(50);
+    send_frames(2);
+    core_cycles(200);
+    strobe_every = 1;
+    core_cycles(100);
+    strobe_on = 1'b0;
+    core_cycles(10);
+    if (force_latency_seen != 5)
+      fail($sformatf("force latency %0d cycles in REDUCED", force_latency_seen));
+    set_mode(1'b0);
+    drain(20000.0);
+    ring_read(8'h10, status);
+    $display("force latency 5 cycles, %0d strobes checked, STATUS %08h", strobes_checked, status);
+  endtask
+
+  // hold every credit of VC v, whose lane must then stop with exactly 8 flits at the adapter
+  task automatic starve_vc(input int v, input bit others_checked);
+    logic [7:0] mask;
+    int lane;
+    int first_frame;
+    lane = v % lanes;
+    mask = 8'h00;
+    for (int l = 0; l < lanes; l++)
+      mask[l == lane ? v : l] = 1'b1;
+    drain(20000.0);
+    config_write(8'h04, {24'h0, mask});
+    vc_allowed = mask;
+    credit_hold[v] = 1'b1;
+    first_frame = fr_count;
+    send_frames(1);
+    wait_frames(5000.0);
+    link_cycles(600);
+    // readout feeds the lanes in word order, so a starved lane stops it once its input queue
+    // is full. the other lanes must still send their first packet, which readout has fed by
+    // then, and nothing of theirs may wait behind the starved VC.
+    for (int n = 0; n < fr_len[first_frame]; n++) begin
+      if (others_checked && n % lanes != lane && n < 8 * lanes && !sb_seen[fr_base[first_frame] + n])
+        fail($sformatf("VC %0d starved: lane %0d word %0d of its first packet held up", v, n % lanes, n));
+      if (n % lanes == lane && sb_seen[fr_base[first_frame] + n] && n >= 8 * lanes)
+        fail($sformatf("VC %0d starved: lane %0d still delivered word %0d", v, lane, n));
+    end
+    if (outstanding[v] != 8)
+      fail($sformatf("VC %0d starved with %0d flits outstanding, expected all 8 credits used", v, outstanding[v]));
+    credit_hold[v] = 1'b0;
+  endtask
+
+  // a lost or extra credit on any VC shows as a count other than 8 when that VC is starved
+  task automatic check_every_credit();
+    int saved_mode;
+    saved_mode = src_mode;
+    config_write(8'h02, 32'd32);
+    frame_words = 32;
+    src_mode = 0;
+    credit_delay = 3;
+    credit_jitter = 4;
+    for (int v = 0; v < 8; v++)
+      starve_vc(v, 1'b0);
+    drain(20000.0);
+    config_write(8'h04, 32'hff);
+    vc_allowed = 8'hff;
+    src_mode = saved_mode;
+  endtask
+
+  task automatic run_credit_starve();
+    config_write(8'h02, 32'd32);
+    frame_words = 32;
+    src_mode = 0;
+    credit_delay = 3;
+    for (int v = 0; v < 8; v++)
+      starve_vc(v, 1'b1);
+    drain(20000.0);
+    config_write(8'h04, 32'hff);
+    vc_allowed = 8'hff;
+  endtask
+
+  task automatic run_ring();
+    logic [7:0] bytes [6];
+    logic [7:0] reply [6];
+    logic [31:0] value;
+    logic [31:0] errors_before;
+    int drops_expected;
+    int packet;
+    int position;
+    int accepted;
+    logic [31:0] stamps [8] = '{32'd1000, 32'd1001, 32'd1001, 32'd1002, 32'h8000_03ea, 32'd1003, 32'd1004, 32'd1005};
+
+    // reset values
+    ring_expect(8'h01, 32'h1, "CTRL");
+    ring_expect(8'h02, 32'h100, "FRAME");
+    ring_expect(8'h03, 32'hff, "STOP_MASK");
+    ring_expect(8'h04, 32'hff, "VC_MASK");
+    ring_expect(8'h10, 32'h0, "STATUS");
+    ring_expect(8'h11, 32'h0, "SWAPS");
+    ring_expect(8'h12, 32'h0, "STAMP_ERRORS");
+    ring_expect(8'h13, 32'h0, "FORCE_DROPS");
+    ring_expect(8'h20, 32'h0, "unused address");
+
+    // read back
+    ring_write(8'h03, 32'h5a);
+    ring_expect(8'h03, 32'h5a, "STOP_MASK");
+    ring_write(8'h04, 32'ha5);
+    ring_expect(8'h04, 32'ha5, "VC_MASK");
+    ring_write(8'h02, 32'h0ab);
+    ring_expect(8'h02, 32'h0ab, "FRAME");
+    ring_write(8'h01, 32'h0);
+    ring_expect(8'h01, 32'h0, "CTRL");
+    ring_write(8'h01, 32'h1);
+    ring_write(8'h04, 32'hff);
+    ring_write(8'h03, 32'hff);
+
+    // read-only and unused addresses
+    ring_write(8'h00, 32'h1234_5678);
+    ring_expect(8'h00, {24'h50e001, lanes[7:0]}, "ID after a write");
+    ring_write(8'h11, 32'hffff_ffff);
+    ring_expect(8'h11, 32'h0, "SWAPS after a write");
+    ring_write(8'h2c, 32'h1);
+    ring_expect(8'h2c, 32'h0, "unused address after a write");
+
+    // hop count forwarding and done frames
+    ring_bytes(bytes, 2'd0, 6'd1, 8'h02, 32'h7);
+    ring_exchange(bytes, 6, reply);
+    bytes[0] = {2'd0, 6'd0};
+    if (!same_bytes(reply, bytes, 6))
+      fail("write with hop count 1 not forwarded with hop count 0");
+    ring_bytes(bytes, 2'd1, 6'd5, 8'h00, 32'hdead_beef);
+    ring_exchange(bytes, 6, reply);
+    bytes[0] = {2'd1, 6'd4};
+    if (!same_bytes(reply, bytes, 6))
+      fail("read with hop count 5 not forwarded unchanged with hop count 4");
+    ring_bytes(bytes, 2'd2, 6'd0, 8'h02, 32'h9);
+    ring_exchange(bytes, 6, reply);
+    if (!same_bytes(reply, bytes, 6))
+      fail("write done frame changed in passing");
+    ring_bytes(bytes, 2'd3, 6'd0, 8'h01, 32'h0);
+    ring_exchange(bytes, 6, reply);
+    if (!same_bytes(reply, bytes, 6))
+      fail("read done frame changed in passing");
+    ring_expect(8'h02, 32'h0ab, "FRAME after frames for other nodes");
+
+    // partial frames pass with their own length and do nothing; byte 0 leaves the node before
+    // the frame is known to be short, so it may already carry the done code
+    ring_bytes(bytes, 2'd0, 6'd0, 8'h01, 32'h0);
+    ring_exchange(bytes, 5, reply);
+    if (!same_bytes(reply, bytes, 5)) begin
+      bytes[0] = 8'h80;
+      if (!same_bytes(reply, bytes, 5))
+        fail("partial frame changed in passing");
+      bytes[0] = 8'h00;
+    end
+    ring_exchange(bytes, 2, reply);
+    ring_expect(8'h01, 32'h1, "CTRL after partial frames");
+
+    // FRAME of 0 is taken as 1
+    config_write(8'h02, 32'h0);
+    frame_words = 1;
+    src_mode = 2;
+    send_frames(3);
+    drain(10000.0);
+
+    // enable low holds pi_ready low
+    config_write(8'h01, 32'h0);
+    accepted = sent_total;
+    send_frames(1);
+    core_cycles(50);
+    if (sent_total != accepted || !pi_valid)
+      fail("words accepted with CTRL.enable low");
+    config_write(8'h01, 32'h1);
+    drain(10000.0);
+
+    // stamp errors: three bad steps in a frame of 8, none at the frame start
+    config_write(8'h02, 32'd8);
+    frame_words = 8;
+    ring_read(8'h12, errors_before);
+    for (int n = 0; n < 8; n++)
+      explicit_word.push_back({stamps[n], random_data()});
+    for (int n = 0; n < 8; n++)
+      explicit_word.push_back({32'd5 + n, random_data()});
+    src_mode = 3;
+    send_frames(2);
+    drain(10000.0);
+    src_mode = 2;
+    repeat (20) @(posedge clk_ring);
+    ring_expect(8'h12, errors_before + 3, "STAMP_ERRORS");
+
+    // force packets from the model: malformed ones are dropped and counted
+    strobe_on = 1'b1;
+    strobe_every = 1;
+    drops_expected = 0;
+    packet = -1;
+    position = 0;
+    for (int i = 0; i < FORCE_FLITS && !force_vector[i][129]; i++) begin
+      if (position == 0) begin
+        packet = pk_total;
+        pk_type[packet] = force_vector[i][7:0];
+        pk_count[packet] = force_vector[i][16:8];
+        pk_good[packet] = force_vector[i][130];
+        pk_discard[packet] = 1'b0;
+        pk_dropped[packet] = 1'b0;
+        if (!force_vector[i][130])
+          drops_expected++;
+      end else begin
+        table_value[packet][position - 1] = force_vector[i][63:0];
+        table_mask[packet][position - 1] = force_vector[i][127:64];
+      end
+      if (force_vector[i][128]) begin
+        pk_entries[packet] = position;
+        position = 0;
+        pk_total++;
+        wait_host_idle(10000.0);
+        core_cycles(40);
+        if (pk_good[packet]) begin
+          send_frames(1);
+          drain(10000.0);
+        end
+      end else begin
+        position++;
+      end
+    end
+    strobe_on = 1'b0;
+    send_frames(2);
+    drain(10000.0);
+    repeat (20) @(posedge clk_ring);
+    ring_expect(8'h13, drops_expected, "FORCE_DROPS");
+    ring_read(8'h11, value);
+    if (value != swaps_seen)
+      fail($sformatf("SWAPS reads %0d, %0d swaps seen at st_req", value, swaps_seen));
+    ring_read(8'h10, value);
+    if (value[15:0] != swaps_seen - 1)
+      fail($sformatf("STATUS frame number %0d after %0d swaps", value[15:0], swaps_seen));
+    if (value[25:17] != 0 || value[16])
+      fail($sformatf("STATUS %08h, expected an empty active table and no shadow table", value));
+  endtask
+
+  task automatic run_rate_switch();
+    real offsets [8] = '{0.3, 0.9, 1.6, 2.4, 3.3, 4.1, 5.2, 6.6};
+    config_write(8'h02, 32'd32);
+    frame_words = 32;
+    src_mode = 2;
+    src_gap = 5;
+    start_ack_delays(1.3);
+    strobe_on = 1'b1;
+    strobe_percent = 50;
+    credit_delay = 5;
+    queue_table(64);
+    queue_table(64);
+    send_frames(40);
+
+    // FULL to REDUCED and back across swaps
+    core_cycles(200);
+    set_mode(1'b1);
+    wait_swaps(2, 20000.0);
+    set_mode(1'b0);
+    wait_swaps(2, 20000.0);
+
+    // select returns during a switch, both directions, two pll_lo phases
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int k = 0; k < 8; k++) begin
+        clk_sel = 1'b1;
+        #(offsets[k]);
+        clk_sel = 1'b0;
+        #25.0;
+      end
+      set_mode(1'b1);
+      #30.0;
+      for (int k = 0; k < 8; k++) begin
+        clk_sel = 1'b0;
+        #(offsets[k]);
+        clk_sel = 1'b1;
+        #25.0;
+      end
+      set_mode(1'b0);
+      #30.0;
+      lo_stretch = 0.37;
+    end
+    queue_table(30);
+    wait_host_idle(20000.0, 1'b1);
+    core_cycles(40);
+    send_frames(4);
+    drain(60000.0);
+    $display("shortest clk_core_out phase %0.4f ns", min_phase);
+  endtask
+
+  task automatic run_force_edges();
+    int packet;
+    real start;
+    config_write(8'h02, 32'd16);
+    frame_words = 16;
+    src_mode = 2;
+    start_ack_delays(1.0);
+    strobe_on = 1'b1;
+    strobe_every = 1;
+    credit_delay = 5;
+
+    // pointer saturates: a full table read 300 times in one frame
+    queue_table(256);
+    wait_host_idle(5000.0);
+    core_cycles(40);
+    send_frames(1);
+    wait_swaps(1, 10000.0);
+    core_cycles(320);
+    if (fm_kind != 1 || fm_pointer != 256)
+      fail($sformatf("full table not read to saturation (kind %0d, pointer %0d)", fm_kind, fm_pointer));
+
+    // core reset inside a host packet whose remaining entries look like headers
+    packet = add_table(200, 200, 8'hf0, 1'b1);
+    for (int e = 20; e < 200; e++)
+      table_value[packet][e][16:0] = {9'd2, 8'hf0};
+    rx_gap = 50;
+    start = $realtime;
+    while (!(hs_packet == packet && hs_position > 40)) begin
+      link_cycles(1);
+      if ($realtime - start > 10000.0)
+        fail("host packet for the core reset never started");
+    end
+    #0.41;
+    core_rst_n = 1'b0;
+    #30.0;
+    core_rst_n = 1'b1;
+    if (!pk_discard[packet])
+      fail("open host packet not marked for discard");
+    rx_gap = 0;
+    wait_host_idle(10000.0);
+    core_cycles(40);
+    send_frames(2);
+    drain(10000.0);
+    if (fm_kind != 0)
+      fail("a table is active after the core reset and a cut packet");
+    repeat (20) @(posedge clk_ring);
+    ring_expect(8'h13, 32'h0, "FORCE_DROPS after a cut host packet");
+
+    // next whole table after the discarded tail is used
+    queue_table(9);
+    wait_host_idle(5000.0);
+    core_cycles(40);
+    send_frames(2);
+    drain(10000.0);
+    send_frames(2);
+    drain(10000.0);
+  endtask
+
+  // watchdog
+  real watchdog_ns = 200000.0;
+
+  initial begin
+    #1;
+    #(watchdog_ns);
+    fail("watchdog");
+  end
+
+  initial begin
+    int seed;
+    for (int v = 0; v < 8; v++) begin
+      outstanding[v] = 0;
+      credit_head[v] = 0;
+      credit_tail[v] = 0;
+      credit_hold[v] = 1'b0;
+      pkt_len[v] = 0;
+      pkt_epoch[v] = 0;
+      ack_delay[v] = 2.0;
+    end
+    for (int f = 0; f < MAX_FRAMES; f++) begin
+      frame_first_flit[f] = -1;
+      frame_last_flit[f] = -1;
+    end
+    for (int i = 0; i < 16; i++) begin
+      strobe_history[i] = 1'b0;
+      strobe_offset_hits[i] = 0;
+      word_offset_hits[i] = 0;
+    end
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("inject=%s", inject))
+      inject = "";
+    if ($value$plusargs("seed=%d", seed))
+      rng_state = rng_state ^ {32'h0, seed};
+    $readmemh("tests/cases/probe_words.hex", vector_word);
+    $readmemh("tests/cases/known_packets.hex", known_flit);
+    $readmemh("tests/cases/force_packets.hex", force_vector);
+    check_known_packets();
+
+    bring_up();
+    if (inject == "credit")
+      spurious_credit = 1'b1;
+    case (test_name)
+      "workload": run_workload();
+      "reset_core": run_reset_core();
+      "reset_link": run_reset_link();
+      "reset_ring": run_reset_ring();
+      "swap_latency": run_swap_latency();
+      "swap_offsets": run_swap_offsets();
+      "force_tables": run_force_tables();
+      "force_latency": run_force_latency();
+      "credit_starve": run_credit_starve();
+      "ring": run_ring();
+      "rate_switch": run_rate_switch();
+      "force_edges": run_force_edges();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
