@@ -4,12 +4,11 @@ Dunakeszi-SOE design review
 The plan of the block was checked for faults in normal operation, at its
 limits, on errors and at mode changes, and its budgets were recomputed.
 Every finding was shown with a concrete failing case. Findings R1 to R9
-come from that check, and C1 to C4 from a later reading of the plan. Each
-fix is part of the specification. The bench runs named below are
-``workload``, ``reset_core``, ``reset_link``, ``reset_ring``,
-``swap_latency``, ``swap_offsets``, ``force_tables``, ``force_latency``,
-``credit_starve``, ``ring`` and ``rate_switch``. None of them has been run
-yet, and neither have the flow runs.
+come from that check, C1 to C4 from a later reading of the plan, and C5
+from the ``credit_starve`` bench run. Each fix is part of the
+specification. The status column gives what has run so far. A bench run
+named there passes on the RTL, and every check on a routed netlist or from
+the flow that is not named has not been run yet.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -39,7 +38,8 @@ yet, and neither have the flow runs.
        period in FULL and REDUCED and one case with readout still
        draining, on RTL and on the routed netlist. Sign-off timing,
        max-delay item for ``st_ack``.
-     - not run
+     - ``swap_latency`` passes on the RTL, at most 2.95 cycles in FULL and
+       REDUCED. Routed netlist and sign-off timing not run yet.
    * - R2
      - high
      - A 256-entry force packet takes 514 ns in REDUCED, while a
@@ -51,7 +51,7 @@ yet, and neither have the flow runs.
      - ``force_tables``, back-to-back full tables at the fastest swap rate
        in FULL and REDUCED, with each frame's force output checked as one
        whole table.
-     - not run
+     - ``force_tables`` passes on the RTL.
    * - R3
      - high
      - With ``pi_valid`` held high through a swap, the assembler's write
@@ -66,7 +66,7 @@ yet, and neither have the flow runs.
      - ``swap_offsets``, with writes, reads and strobes at every offset
        from 6 cycles before to 2 cycles after the swap edge, each word and
        vector checked against the model.
-     - not run
+     - ``swap_offsets`` passes on the RTL.
    * - R4
      - high
      - With 13 flits written to and 8 read from the 8-entry egress FIFO, a
@@ -82,7 +82,7 @@ yet, and neither have the flow runs.
      - ``reset_core``, ``reset_link`` and ``reset_ring``, each reset alone
        with 5 flits queued, a host packet half received and credits in use,
        and a transfer in the first cycle after release.
-     - not run
+     - ``reset_core``, ``reset_link`` and ``reset_ring`` pass on the RTL.
    * - R5
      - high
      - Each branch enabled on its own select and the inverse of the other
@@ -96,7 +96,10 @@ yet, and neither have the flow runs.
        in 10 ps steps over 4 ns at several PLL phase offsets, on RTL and on
        the routed netlist. Every phase must be at least 470 ps and the two
        enables never high together.
-     - not run
+     - ``rate_switch`` passes on the RTL with the select returned at 8
+       offsets from 0.3 to 6.6 ns in each direction at two ``pll_lo``
+       phases, shortest phase 0.472 ns. The 10 ps sweep and the routed
+       netlist not run yet.
    * - R6
      - medium
      - An ICG followed by an OR2 delays the falling edge by 4 to 10 ps more
@@ -108,7 +111,7 @@ yet, and neither have the flow runs.
        on the mux output.
      - Sign-off timing, pulse-width item at the mux output at SS, TT and FF
        in FULL and REDUCED.
-     - not run
+     - not run yet
    * - R7
      - high
      - From a root at the southwest corner, the port driver, the mux chain
@@ -126,7 +129,7 @@ yet, and neither have the flow runs.
        skew of ``clk_core`` at SS and FF in FULL and REDUCED measured by
        the project's clock insertion script, and again on the routed
        database.
-     - not run
+     - not run yet
    * - R8
      - medium
      - A separate address register made the force latency 6 cycles at the
@@ -136,7 +139,8 @@ yet, and neither have the flow runs.
        held in the read pointer, which gives exactly 5 cycles at the pins.
      - ``force_latency``, counted at the pins on RTL and on the routed
        netlist.
-     - not run
+     - ``force_latency`` passes on the RTL, 5 cycles. Routed netlist not
+       run yet.
    * - R9
      - medium
      - The unit table adds to 43,000 cells. Five hold buffers at each of
@@ -147,7 +151,7 @@ yet, and neither have the flow runs.
        placement with a trial clock tree and hold repair.
      - Trial placement (runs/), instance count and utilization against
        46,000 and 54%.
-     - not run
+     - not run yet
    * - C1
      - high
      - ``clk_core`` is made inside the block, and no port gave it to the
@@ -156,9 +160,10 @@ yet, and neither have the flow runs.
        so a probe word or a force vector is lost or taken twice.
      - ``clk_core`` after its test mux is driven out on ``clk_core_out``,
        and the neighbours clock their ports from it.
-     - ``rate_switch``, with the bench's neighbours clocked from
-       ``clk_core_out`` and no lost or duplicated word allowed.
-     - not run
+     - ``rate_switch``, which checks the phases of ``clk_core_out`` with
+       no lost or duplicated word allowed. Every bench run clocks the
+       neighbours from ``clk_core_out``.
+     - ``rate_switch`` passes on the RTL.
    * - C2
      - high
      - Resetting the core's credit counters on a core reset gives the core
@@ -168,9 +173,10 @@ yet, and neither have the flow runs.
      - The link side keeps per-VC counts of sent flits and returned
        credits that only ``link_rst_n`` clears. The core reloads its count
        of pushed flits from the sent count while its side is in reset.
-     - ``reset_core`` with credits in use on every VC, and
-       ``credit_starve``.
-     - not run
+     - ``reset_core`` and ``reset_link``, each followed by a check that
+       every VC has exactly 8 credits, and ``credit_starve``.
+     - ``reset_core``, ``reset_link`` and ``credit_starve`` pass on the
+       RTL.
    * - C3
      - high
      - A second force table could overwrite a committed shadow table before
@@ -181,8 +187,8 @@ yet, and neither have the flow runs.
        cleared when it becomes shadow, so a swap without a new table
        activates an empty table.
      - ``force_tables``, with tables arriving both faster and slower than
-       the swaps.
-     - not run
+       the swaps, and ``force_edges`` (pointer saturation).
+     - ``force_tables`` and ``force_edges`` pass on the RTL.
    * - C4
      - high
      - After a core reset the rest of a host packet was parsed as a new
@@ -193,5 +199,153 @@ yet, and neither have the flow runs.
        flits through the next ``lk_rx_last``. The parser is in the joint
        reset. A cut egress packet is closed by an abort flit on ``lk_tx``.
      - ``reset_core`` and ``reset_link``, each with a host packet half
-       received and an egress packet half sent.
-     - not run
+       received and an egress packet half sent, and ``force_edges`` with a
+       core reset inside a host packet whose remaining entries look like
+       headers.
+     - ``reset_core``, ``reset_link`` and ``force_edges`` pass on the RTL.
+   * - C5
+     - medium
+     - Readout feeds the lanes in word order, because every word is XORed
+       with its predecessor. With ``VC_MASK`` giving each lane one VC and
+       no credit returned on one of them, the starved lane stops after its
+       first packet, its input queue fills, and readout stops for every
+       lane. A VC without credit does not stall only the lane that uses it.
+     - The guarantee is narrowed. Packets of different VCs interleave flit
+       by flit in the egress FIFO and on ``lk_tx``, so flits already made
+       by other lanes never wait behind a VC without credit, and a lane
+       whose VC has no credit moves to another of its enabled VCs at its
+       next packet. A VC starved for longer than it takes to fill the
+       stalled lane's input queue stalls readout as a whole until its
+       credits return. This is accepted.
+     - ``credit_starve``, each VC starved in turn with one VC per lane. The
+       other lanes must deliver their first packet and the starved VC must
+       use exactly its 8 credits.
+     - ``credit_starve`` passes on the RTL. The move to another VC is not
+       checked on its own.
+
+Bench results
+-------------
+
+Every bench run was made on the RTL at ``LANES`` = 2 with seed 1, in a
+zero-delay simulation under Verilator. The SRAM macros were simulated with
+a plain write, because the kit's behavioural model ORs the write data into
+the stored word.
+
+.. list-table:: Bench runs on the RTL
+   :header-rows: 1
+
+   * - run
+     - result
+     - figures
+   * - ``workload``
+     - pass
+     - ingress rate 100%, egress rate 94% against a goal of 100%
+   * - ``reset_core``
+     - pass
+     - first word accepted 4 core edges and first host flit 4 link edges
+       after release
+   * - ``reset_link``
+     - pass
+     - first host flit accepted 4 link edges after release
+   * - ``reset_ring``
+     - pass
+     -
+   * - ``swap_latency``
+     - pass
+     - at most 2.95 cycles in FULL and REDUCED
+   * - ``swap_offsets``
+     - pass
+     -
+   * - ``force_tables``
+     - pass
+     -
+   * - ``force_latency``
+     - pass
+     - 5 cycles
+   * - ``credit_starve``
+     - pass
+     -
+   * - ``ring``
+     - pass
+     -
+   * - ``rate_switch``
+     - pass
+     - shortest ``clk_core_out`` phase 0.472 ns
+   * - ``force_edges``
+     - pass
+     -
+
+The egress rate of the workload run stays below its goal. That run returns
+each credit 6 to 8 link cycles after its flit, which puts the credit round
+trip near the limit of about 15 core cycles given in the specification
+(Virtual channels and credits). The goal is open.
+
+Model checking
+--------------
+
+Three Murphi models check the protocols at reduced sizes. ``make model``
+runs all three in about two minutes.
+
+.. list-table:: Models
+   :header-rows: 1
+   :widths: 10 34 28 28
+
+   * - model
+     - checks
+     - sizes
+     - left out
+   * - ``credit``
+     - Pushed and sent counts agree with the flits in the FIFO and at the
+       adapter, the adapter never holds more than its credits, no flit is
+       lost, repeated or reordered, an abort flit is sent only inside a
+       packet and ahead of any new flit on its VC, and every lane keeps
+       finishing packets after the resets.
+     - 2 lanes with one VC each, 2 credits per VC on 2-bit counts, an
+       egress FIFO of 2 flits, packets of 3 flits, at most 2 reset
+       assertions
+     - VC choice within a lane, the host receive direction, and a Gray
+       count sampled in the middle of its jump to zero at a link reset
+   * - ``swap``
+     - Every half has one owner, the active and shadow tables are whole,
+       no swap comes before the frame is complete or readout has drained
+       or while a stopped domain runs, no word or force vector comes from
+       another frame or table, and no acknowledgment falls during a
+       request.
+     - 2 stop domains, frames of 2 words, force tables of 2 entries, a
+       host FIFO of 2 flits, tags modulo 3, at most 2 resets, each reset
+       one atomic step
+     - a stale acknowledgment pulse still inside the synchronizer flops,
+       egress and credits, ``CTRL.enable``, and ``FRAME_WORDS`` changing
+       during a frame
+   * - ``pipeline``
+     - One rule per ``clk_core`` edge. Read multiplexers select a macro that
+       read, a write and a read never meet in one macro, nothing is read
+       before it is written, every force vector comes from the right entry
+       and table, and the swap edge is within the synchronizer bound.
+     - one stop domain, frames of 1 or 2 words (``FRAME_WORDS`` taken at
+       each swap), force tables of 2 entries, tags modulo 2
+     - resets, the ingress skid buffer, readout stalls for lane room, the
+       force bus transport and port registers, and host flits waiting in
+       the host FIFO
+
+.. list-table:: Model runs on the current models
+   :header-rows: 1
+
+   * - model
+     - result
+     - states
+   * - ``credit``
+     - no error found
+     - 836,160
+   * - ``swap``
+     - no error found
+     - 5,316,519
+   * - ``pipeline``
+     - no error found
+     - 140,084
+
+The credit model releases the core side of the joint reset in one atomic
+step, once the link side is clear and the core holds the current sent
+counts. The timing argument behind that step, a link-clear flag that
+passes two stages more than the count synchronizers, is not proved by the
+model.

@@ -166,7 +166,8 @@ block's outline on which the pins are placed.
      - out
      - 1
      - ``clk_link``
-     - host flit accepted at an edge where both are high
+     - host flit accepted at an edge where both are high, combinational
+       from three registers
    * - ``lk_rx_last``
      - in
      - 1
@@ -303,11 +304,15 @@ no effect. A read of an unused address returns zero. A write takes effect on
 the ring side when its byte 5 arrives. A read in any later frame returns the
 new value.
 
-A cycle with ``rg_in_valid`` low ends a partial frame. Its bytes are
-forwarded with the same changes as those of a whole frame, because byte 0
-leaves the node before the end of the frame is known. A write in a partial
-frame is not executed. While ``ring_rst_n`` holds the ring side in reset,
-received bytes are dropped and ``rg_out_valid`` is low.
+A read returns the register's value as it was when the address byte
+arrived, so a 32-bit value is never torn by a change during the frame.
+
+A cycle with ``rg_in_valid`` low ends a partial frame. Because a byte is
+forwarded one cycle after it arrives, byte 0 of a partial frame has already
+left with its hop count decremented or its operation changed to done. The
+other bytes are changed as in a whole frame. A partial frame is never
+executed. While ``ring_rst_n`` holds the ring side in reset, received bytes
+are dropped and ``rg_out_valid`` is low.
 
 Registers
 ~~~~~~~~~
@@ -363,7 +368,7 @@ Registers
      - 0
      - 15:0
      - frame number of the frame that went to readout at the last swap,
-       0 before the first swap
+       which is ``SWAPS`` − 1 modulo 2^16, and 0 before the first swap
    * -
      -
      -
@@ -393,13 +398,18 @@ Registers
      - RO
      - 0
      - 15:0
-     - force packets dropped, saturating
+     - force packets dropped by the parser, saturating
 
 Bits not listed read as zero and ignore writes. ``FRAME`` reads back the nine
-bits as written, and the core takes 0 as 1 and values above 256 as 256. The
-RW registers are reset by ``ring_rst_n``. The RO fields are core state and
-are reset by ``core_rst_n``. Their ring-side copy is reset by ``ring_rst_n``
-and reads zero until the next copy lands.
+bits as written (0 reads back as 0), and the core takes 0 as 1 and values
+above 256 as 256. The RW registers are reset by ``ring_rst_n``. The RO fields
+are core state and are cleared only by ``core_rst_n``. Their ring-side copy
+is reset by ``ring_rst_n`` and reads zero until the next copy lands.
+
+``FORCE_DROPS`` counts packets that the parser closes as bad (another type,
+a count of 0 or above 256, or too few entries). Tables cut by a core or link
+reset are not counted, and neither are the flits discarded after a core
+reset.
 
 A written value is used by the core from a core edge at most 4 ring cycles
 plus 4 core cycles after byte 5 of the write frame leaves the node. The RW
@@ -523,10 +533,10 @@ return their reset values once the copy has landed.
 Returns are counted by link-side counters that only ``link_rst_n`` clears,
 so a return during a core reset is kept. At release the core reloads its
 count of pushed flits from the link side's count of sent flits, which
-includes an abort flit sent for a cut packet. Each VC then has 8 credits
-less the flits still at the adapter. During a link reset the adapter is
-reset too. Returns are not counted then, and every VC has 8 credits after
-release.
+includes every abort flit sent for a cut packet. Each VC then has 8
+credits less the flits still at the adapter. During a link reset the
+adapter is reset too. Returns are not counted then, and every VC has 8
+credits after release.
 
 ``lk_rx`` during a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -535,5 +545,6 @@ release.
 released. If a host packet was open on ``lk_rx`` when the core reset was
 asserted, its remaining flits are then accepted and discarded through the
 next ``lk_rx_last``, and the packet after it is parsed as a new packet. The
-table of the cut packet is dropped. After a link reset alone no packet is
-open, because the adapter is reset with the link.
+table of the cut packet is dropped and is not counted in ``FORCE_DROPS``.
+After a link reset alone no packet is open, because the adapter is reset
+with the link.

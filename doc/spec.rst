@@ -113,11 +113,20 @@ and passes the pin. Datapath registers have no reset. Control registers are
 reset synchronously from the synchronized reset, because no ASAP7 scan
 flip-flop has an asynchronous clear.
 
-The egress FIFO, the host FIFO and the core side of the credit logic are in
-a joint reset. A joint reset is asserted when either ``core_rst_n`` or
-``link_rst_n`` is low and is released through a synchronizer on each side.
-This avoids one side of a Gray-pointer FIFO keeping its pointer while the
-other returns to zero.
+``core_rst_n`` and ``link_rst_n`` must stay low for at least 10 ns. The
+synchronizers that carry counts and handshakes have no reset and are
+flushed only by the clocks running during the pulse, so the pulse must cover
+a few periods of the slowest clock involved. A shorter ``link_rst_n`` pulse
+inside a core reset is tolerated.
+
+The egress FIFO, the host FIFO, the force parser and the core side of the
+credit logic are in a joint reset. It is asserted when either ``core_rst_n``
+or ``link_rst_n`` is low and is released through a reset synchronizer on
+each side. This avoids one side of a Gray-pointer FIFO keeping its pointer
+while the other returns to zero. The egress part of the joint reset on the
+core side (``egress_rst_n``) also holds readout, the lanes and the
+packetizer, and it is released only when the link side reports that no
+abort flit is pending (see Credits across a reset below).
 
 .. list-table:: Effect of a reset of one domain alone
    :header-rows: 1
@@ -127,70 +136,114 @@ other returns to zero.
      - ``link_rst_n`` alone
      - ``ring_rst_n`` alone
    * - probe ingress
-     - ``pi_ready`` low in reset; both frame halves are emptied; accepts
-       again in the first cycle after release
+     - ``pi_ready`` is low in reset and both frame halves are emptied.
      - unaffected
      - unaffected
    * - readout and egress
-     - lanes, packetizer and both FIFO sides cleared; the link side
-       terminates a cut packet (see below)
-     - frame being read out is abandoned (readout reports drained); lanes,
-       packetizer and both FIFO sides cleared; the adapter is reset with
-       the link, so no packet is open
+     - Readout, lanes, packetizer and both FIFO sides are cleared. The link
+       side closes every cut packet with an abort flit, and readout stays
+       cleared until the last abort flit has been sent.
+     - The frame being read out is abandoned (readout reports drained).
+       Lanes, packetizer and both FIFO sides are cleared. The adapter is
+       reset with the link, so no packet is open.
      - unaffected
    * - credits
-     - per-VC sent and returned counts in ``clk_link`` are kept; the core
-       reloads its count of pushed flits from the sent count
-     - all counts return to zero together with the adapter's buffers
+     - The per-VC sent and returned counts in ``clk_link`` are kept. The
+       core reloads its pushed counts from the sent counts.
+     - All counts return to zero together with the adapter's buffers.
      - unaffected
    * - host receive
-     - both FIFO sides and the force parser cleared; ``lk_rx_ready`` low
-       until both joint-reset sides are released; the rest of a packet that
-       was open on ``lk_rx`` is discarded through ``lk_rx_last``
-     - both FIFO sides and the force parser cleared; a partly received
-       table is dropped
+     - Both FIFO sides and the force parser are cleared. ``lk_rx_ready`` is
+       low until both joint-reset sides are released. The rest of a packet
+       that was open on ``lk_rx`` is discarded through ``lk_rx_last``.
+     - Both FIFO sides and the force parser are cleared, and a partly
+       received table is dropped.
      - unaffected
    * - force store and force bus
-     - both tables emptied (counts zero); ``fb_valid`` low; capture strobes
-       in reset are ignored
-     - the shadow table being written is dropped; the active table and the
-       force bus are unaffected
+     - Both tables are emptied (counts zero). ``fb_valid``, ``fb_value``
+       and ``fb_mask`` are zero from the first core edge of the reset, and
+       capture strobes in reset are ignored.
+     - The shadow table being written is dropped. The active table, a
+       committed shadow table and the force bus are unaffected.
      - unaffected
    * - swap handshake
-     - ``st_req`` low; a swap in progress is abandoned
+     - ``st_req`` is low and a swap in progress is abandoned. After release
+       the requests rise again only once every acknowledgment enabled in
+       ``STOP_MASK`` has fallen.
      - unaffected
      - unaffected
    * - register ring
-     - the core's copy of the configuration is kept current through the
+     - The core's copy of the configuration is kept current through the
        reset, so the core uses the ring-side values from the first cycle
-       after release
+       after release.
      - unaffected
-     - registers return to their reset values, which reach the core; ring
-       frames in flight are lost
+     - Registers return to their reset values, which reach the core. Ring
+       frames in flight are lost.
 
-Credits across a core reset. The link side counts, for each VC, the flits
-sent on ``lk_tx`` and the credits returned on ``lk_cr`` in free-running
-4-bit counters that only ``link_rst_n`` clears, because only a link reset
-also clears the adapter's buffers. The core side counts the flits it pushes
-into the egress FIFO. While the core side of the credit logic is in its
-joint reset, its pushed count is loaded from the synchronized sent count,
-because the FIFO is empty then. A VC has a credit while pushed minus
-returned, modulo 16, is below 8. Credits returned during a core reset are
-therefore kept, and flits dropped from the egress FIFO never held a credit
-at the adapter.
+The bounds below hold from the rise of the reset pin and are the ones the
+testbench checks.
 
-Cut packets. The link side keeps an open-packet flag and the VC of the
-packet it is sending, cleared only by ``link_rst_n``. When a joint reset
-clears the egress FIFO while a packet is open, the link side sends one abort
-flit on that VC as soon as it has a credit for it: ``lk_tx_last`` high and
-all data bits one. A valid trailer flit has data bits 127 to 32 zero, so the
-adapter recognises the packet as bad. The core side of the credit logic stays
-in its joint reset until the abort flit has been sent, so the reloaded count
-includes it. Likewise the link side keeps an open-packet flag for ``lk_rx``,
-cleared only by ``link_rst_n``; after a core reset it accepts and discards
-flits through the next ``lk_rx_last``.
+.. list-table:: First access after a reset
+   :header-rows: 1
 
-No port accepts a transfer while the logic behind it is in reset:
+   * - reset
+     - first access
+     - bound
+   * - ``core_rst_n``
+     - ``pi_ready`` high
+     - within 5 core edges
+   * - ``core_rst_n`` or ``link_rst_n``
+     - host flit accepted on ``lk_rx``
+     - within 40 link edges of the later of the two pins
+   * - ``ring_rst_n``
+     - first ring frame sent
+     - 3 ring edges (two-stage synchronizer)
+
+.. list-table:: Probe words that a reset may lose
+   :header-rows: 1
+
+   * - reset
+     - words that may be lost
+   * - ``core_rst_n``
+     - Any word not yet delivered in a complete packet. No word from before
+       the reset arrives after release.
+   * - ``link_rst_n``
+     - The words of frames not fully delivered when the reset is asserted.
+   * - ``ring_rst_n``
+     - none
+
+A frame that completes while readout is held for a pending abort flit after
+a core reset is dropped whole.
+
+Credits across a reset. The link side counts, for each VC, the flits sent
+on ``lk_tx`` and the credits returned on ``lk_cr`` in free-running 4-bit
+counters that only ``link_rst_n`` clears, because only a link reset also
+clears the adapter's buffers. The core side counts the flits it pushes into
+the egress FIFO. While the core side is held in reset, its pushed count is
+loaded from the synchronized sent count, because the FIFO is empty then. A
+VC has a credit while pushed minus returned, modulo 16, is below 8. Credits
+returned during a core reset are therefore kept, and flits dropped from the
+egress FIFO never held a credit at the adapter.
+
+The core side is released only after a link-clear flag has reached it. The
+flag is high while the link domain is out of reset and no abort flit is
+pending. It passes a two-flop synchronizer and then two more flops in
+``soe_credit_sync``, two stages more than the count synchronizers, because
+the flag and a sent count that change on one link edge can resolve one core
+edge apart. The pushed counts loaded at release therefore include every
+abort flit, and both counts are from after any link reset.
+
+Cut packets. The link side keeps an open-packet flag for each VC, cleared
+only by ``link_rst_n``. When a joint reset clears the egress FIFO, the link
+side sends one abort flit on every VC whose flag is set, lowest VC first,
+each as soon as it has a credit for that VC. An abort flit has
+``lk_tx_last`` high and all data bits one. A valid trailer flit has data
+bits 127 to 32 zero, so the adapter recognises the packet as bad. Abort
+flits take a credit like any other flit. The link side also keeps an
+open-packet flag for ``lk_rx``, cleared only by ``link_rst_n``. After a core
+reset it accepts and discards flits through the next ``lk_rx_last``.
+
+No port accepts a transfer while the logic behind it is in reset.
 ``pi_ready`` and ``lk_rx_ready`` are low, capture strobes are ignored,
 ``lk_cr`` returns are counted by link-side logic that is out of reset
 whenever ``link_rst_n`` is high, and ring bytes pass only when
@@ -218,8 +271,10 @@ count reaches ``FRAME_WORDS`` (1 to 256, register ``FRAME``); the count is
 compared with greater-or-equal, so lowering ``FRAME_WORDS`` during a frame
 ends that frame. A complete frame stays complete until the swap edge, also
 when ``FRAME_WORDS`` is raised again, and ``pi_ready`` stays low until then.
-``CTRL.enable`` low also holds ``pi_ready`` low. The assembler reports
-``frame_done`` only after it has issued the last write of the frame.
+No word is written in the cycle that ends at the swap edge, and the first
+word of the next frame is written in the cycle after it. ``CTRL.enable`` low
+also holds ``pi_ready`` low. The assembler reports ``frame_done`` only after
+it has issued the last write of the frame.
 
 Stamp check. Within a frame, each word's stamp minus the previous word's
 stamp, modulo 2^32, must lie between 1 and 2^31-1. A word that fails is
@@ -232,10 +287,15 @@ Readout and compaction
 Readout reads the standby half from address 0 to its word count minus one,
 one word per core cycle at most. Word 0 is XORed with zero and every later
 word with the word before it. The byte map has bit ``i`` set when byte ``i``
-of the XOR result is nonzero. Word ``n`` goes to lane ``n mod LANES``. A lane
-emits a record for each word: the 4-byte map (byte 0 holds map bits 7 to 0)
-followed by the nonzero bytes in ascending byte order. A record is 4 to 36
-bytes, so an incompressible word costs 36 bytes (2.25 flits).
+of the XOR result is nonzero. Word ``n`` goes to lane ``n mod LANES``, and
+readout issues the reads in word order. Each lane has an input queue of 6
+words at 1 lane, 3 words at 2 lanes and 2 words at 3 or 4 lanes, and readout
+holds one credit per queue entry. When the lane due to take the next word
+has a full queue, readout waits, and the other lanes get no new words
+either. A lane emits a record for each word: the 4-byte map (byte 0 holds
+map bits 7 to 0) followed by the nonzero bytes in ascending byte order. A
+record is 4 to 36 bytes, so an incompressible word costs 36 bytes (2.25
+flits).
 
 Packets
 ~~~~~~~
@@ -283,31 +343,72 @@ Virtual channels and credits
 
 Lane ``l`` uses the VCs whose number ``v`` satisfies ``v mod LANES = l`` and
 whose ``VC_MASK`` bit is set. A lane picks the VC of a packet when it starts
-the header, in round-robin order among its VCs that have a credit, and keeps
-it for the whole packet. Every flit needs one credit on its VC when it is
-pushed into the egress FIFO. Each VC has 8 credits after reset. The adapter
-returns one credit per ``lk_cr_valid`` cycle on VC ``lk_cr_vc``. Packets of
-different VCs can interleave flit by flit on ``lk_tx``, so a VC without
-credit stalls only the lane that is using it. A lane none of whose VCs is
+the header, in round-robin order among its enabled VCs that have a credit,
+and keeps it for the whole packet. A lane whose VC has run out of credit
+therefore moves to another of its enabled VCs at its next packet. Every flit
+needs one credit on its VC when it is pushed into the egress FIFO. Each VC
+has 8 credits after a link reset. The adapter returns one credit per
+``lk_cr_valid`` cycle on VC ``lk_cr_vc``. A lane none of whose VCs is
 enabled stalls.
 
+Packets of different VCs interleave flit by flit in the egress FIFO and on
+``lk_tx``, so flits already made by other lanes never wait behind a VC
+without credit, and there is no head-of-line blocking at the link. Readout
+is not protected in the same way. A lane whose VC has no credit stops
+taking words, its input queue fills, and readout then stops for every lane
+because the words are read in order. A VC starved for longer than it takes
+to fill that queue stalls readout as a whole until its credits return.
+
 Egress sends one flit in every link cycle while the egress FIFO holds flits.
-``lk_tx`` has no ready; the credits guarantee room at the adapter.
+``lk_tx`` has no ready, and the credits guarantee room at the adapter.
+
+Because a packet stays on one VC, a lane has at most 8 flits in flight, and
+the block at most 8 x ``LANES``. The link carries a flit in every cycle
+while a frame of incompressible data drains only if the credit round trip,
+from the push of a flit to the core's use of its returned credit, stays
+under about 15 core cycles at ``LANES`` = 2. The adapter must return each
+credit at most 8 link cycles after its flit leaves on ``lk_tx``. The
+workload run returns credits 6 to 8 link cycles after the flit, one credit
+per link cycle, and measures the egress rate under that delay, counting only
+link cycles in which every enabled VC still had a credit at the adapter.
 
 Swap
 ----
 
-The swap controller raises ``st_req[i]`` for every domain ``i`` enabled in
-``STOP_MASK`` when three things hold: the active frame is complete, readout
-has issued its last read of the standby half, and the force receiver is
-between packets. While a request is up, no new force packet starts, and its
-flits wait in the host FIFO. ``STOP_MASK`` is sampled when the requests rise,
-and the acknowledgments of domains outside the sampled mask are ignored. The
-``st_ack`` inputs are synchronized by two-flop synchronizers next to their
-pins. When every enabled synchronized acknowledgment is high, the
-bank-select replicas toggle at the next core edge. That edge is the swap
-edge. With ``STOP_MASK`` zero the swap edge follows directly once the three
-conditions hold.
+The swap controller moves through the steps below, each at a core edge.
+
+.. list-table:: Swap sequence
+   :header-rows: 1
+
+   * - step
+     - condition in the cycle before the edge
+     - action at the edge
+   * - hold
+     - The active frame is complete, readout has issued its last read of
+       the standby half, and every acknowledgment enabled in ``STOP_MASK``
+       or in the previous request is low.
+     - ``force_hold`` rises. From the next cycle no force packet starts, and
+       the flits of a new packet wait in the host FIFO.
+   * - request
+     - ``force_hold`` is high, the force receiver is idle (``force_idle``)
+       and the acknowledgments are still low.
+     - ``st_req[i]`` rises for every domain ``i`` enabled in ``STOP_MASK``,
+       and ``STOP_MASK`` is sampled.
+   * - swap
+     - Every requested acknowledgment is high after its synchronizer.
+     - The bank-select replicas toggle. This is the swap edge.
+   * - closing
+     - The swap edge has passed.
+     - ``st_req`` and ``force_hold`` fall.
+
+The force receiver is idle only in a cycle in which it holds no open table
+and takes no header. ``force_hold`` rises one edge before ``force_idle`` is
+used because a header taken in the same cycle as the requests rise would
+otherwise start a table that spans the swap. Acknowledgments of domains
+outside the sampled mask are ignored. The ``st_ack`` inputs are
+synchronized by two-flop synchronizers next to their pins. With
+``STOP_MASK`` zero no request rises, and the swap edge is the edge after
+the request step, two edges after ``force_hold`` rises.
 
 At the swap edge the written half becomes standby with its word count, the
 assembler's pointer returns to address 0 of the drained half, readout starts
@@ -315,8 +416,10 @@ on the new standby half, the force halves exchange and the force read pointer
 returns to entry 0. The return to entry 0 takes precedence over an advance
 by a strobe at the same edge. ``SWAPS`` is incremented at the swap edge. The
 requests fall at the next edge, so the swap edge can be seen at the pins. A
-new swap waits until every enabled acknowledgment has fallen. The swap
-latency and its counting rule are given in Clocking and timing budgets.
+new swap waits until every enabled acknowledgment has fallen. This also
+holds after a core reset that abandoned a swap, for every domain enabled in
+``STOP_MASK``. The swap latency and its counting rule are given in Clocking
+and timing budgets.
 
 Every frame-store and force-store access carries the half bit that its
 issuing unit's replica held when the access was issued. Macro enables are
@@ -375,7 +478,8 @@ pointer of the active half and then advances the pointer. Entries at or past
 the active count read as value 0 and mask 0, and the pointer saturates at
 256.
 ``fb_valid`` is high for one cycle per strobe with ``fb_value`` and
-``fb_mask``, and low otherwise, when value and mask are zero.
+``fb_mask``. The port registers of value and mask load their data ANDed
+with the valid, so value and mask are zero whenever ``fb_valid`` is low.
 
 The port register of ``fb_capture`` loads the strobe, and the registered
 strobe is the chip enable of the active half's macros, with the address
@@ -441,14 +545,18 @@ The read port never stalls, so an issuing unit must have room for what it
 reads.
 
 Swap (``soe_swap_ctrl``). ``swap_fire`` is high in the cycle that ends at the
-swap edge; every replica does ``half <= half ^ swap_fire``. The assembler
+swap edge, and every replica does ``half <= half ^ swap_fire``. The assembler
 gives ``frame_done`` and ``frame_words[8:0]`` (the words in the active half),
-readout gives ``read_drained``, the force receiver gives ``force_idle``.
+readout gives ``read_drained``, and the force receiver gives ``force_idle``
+and takes ``force_hold``.
 
 Readout to packetizer and egress (``soe_readout``, ``soe_lane``,
 ``soe_packetizer``, ``soe_crc32``). Readout takes ``swap_fire`` with the
-frame's word count, and ``egress_rst_n``, the core side of the egress joint
-reset, at which it abandons its frame. The packetizer pushes
+frame's word count, and ``egress_rst_n``, at which it abandons its frame.
+``egress_rst_n`` is made in ``soe_credit_sync`` from the core side of the
+joint reset and the synchronized link-clear flag, and it also resets the
+lanes, the packetizer and the write side of the egress FIFO. The packetizer
+pushes
 ``push_valid``, ``push_flit[127:0]``, ``push_last``, ``push_vc[2:0]`` into
 the egress FIFO when ``push_full`` is low and ``credit_ok[push_vc]`` is high;
 ``credit_ok[7:0]`` comes from ``soe_credit_sync``, and ``credit_take[7:0]``
@@ -573,8 +681,12 @@ setup) / 1.05 for an input, and (period − external − uncertainty) / 1.05 −
      - 4 ns of 10 ns
      - as ``rg_``
 
-The port registers of ``pi_``, ``fb_`` and ``lk_`` are placed at their pins,
-because these budgets leave room for little more than the wire. In REDUCED
+The port registers of ``pi_``, ``fb_``, ``lk_tx`` and ``lk_cr`` are placed at
+their pins, because these budgets leave room for little more than the wire.
+``lk_rx`` has no port register. Its inputs go straight to the host FIFO
+write, which takes the whole input budget, and ``lk_rx_ready`` is the AND of
+three registers (the link side of the joint reset, the core side of the
+joint reset synchronized to ``clk_link``, and FIFO not full). In REDUCED
 the same fractions of 1250 ps and 2000 ps leave more, for example 521 ps for
 ``pi_data`` and 509 ps for ``fb_value``.
 

@@ -24,3 +24,10 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "fakeram_256x64"
+
+# In shift the functional ports are held and sampled by the tester at the shift rate, like the chains.
+[[timing.port]]
+name = ["pi_*", "fb_*", "lk_*", "rg_*", "st_*"]
+modes = ["SHIFT"]
+input_ns = [0, 4.0]
+output_ns = [0, 4.0]
