@@ -96,6 +96,16 @@ module soe #(
         .rst_sync_n(ring_rst_sync_n)
     );
 
+    // the core side of the configuration copy follows the ring reset only
+    wire core_ring_rst_sync_n;
+
+    soe_rst_sync u_core_ring_rst (
+        .clk(clk_core),
+        .rst_n(ring_rst_n),
+        .scan_mode(scan_mode),
+        .rst_sync_n(core_ring_rst_sync_n)
+    );
+
     // joint reset of both fifos and the core side of the credits
     wire joint_rst_n = core_rst_n & link_rst_n;
     wire core_joint_rst_n;
@@ -136,7 +146,7 @@ module soe #(
         .rg_out_valid(rg_out_valid),
         .rg_out_data(rg_out_data),
         .clk_core(clk_core),
-        .core_rst_n(core_rst_sync_n),
+        .core_ring_rst_n(core_ring_rst_sync_n),
         .enable(enable),
         .frame_words(frame_words),
         .stop_mask(stop_mask),

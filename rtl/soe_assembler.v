@@ -21,15 +21,15 @@ module soe_assembler (
     (* keep *) reg active_half;
     reg [8:0] count;
 
-    // FRAME_WORDS clamped to 1..256
-    wire       words_zero = frame_words == 9'd0;
-    wire       words_over = frame_words[8] & (frame_words[7:0] != 8'd0);
-    wire [8:0] frame_limit = words_zero ? 9'd1 : (words_over ? 9'd256 : frame_words);
+    // frame_words arrives clamped to 1..256. both outcomes of this cycle's word
+    // are compared ahead, so word_valid only picks one of them.
+    wire at_limit = count >= frame_words;
+    wire near_limit = ({1'b0, count} + 10'd1) >= {1'b0, frame_words};
 
     wire [8:0] count_next = count + {8'd0, word_valid};
 
     // complete stays set until the swap edge, even if FRAME_WORDS is raised meanwhile
-    assign frame_done_next = ~swap_fire & (frame_done | (count_next >= frame_limit));
+    assign frame_done_next = ~swap_fire & (frame_done | at_limit | (word_valid & near_limit));
 
     always @(posedge clk) begin
         if (!rst_n) begin

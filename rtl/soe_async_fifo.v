@@ -28,10 +28,11 @@ module soe_async_fifo #(
     wire [ADDR_BITS:0] wr_gray_at_rd;
 
     // write side
-
+    // the pointer after a write and both full flags are formed from registers,
+    // so the late write enable only selects between them
     wire               write = wr_en && !wr_full;
-    wire [ADDR_BITS:0] wr_binary_next = wr_binary + {{ADDR_BITS{1'b0}}, write};
-    wire [ADDR_BITS:0] wr_gray_next = wr_binary_next ^ (wr_binary_next >> 1);
+    wire [ADDR_BITS:0] wr_binary_more = wr_binary + 1'b1;
+    wire [ADDR_BITS:0] wr_gray_more = wr_binary_more ^ (wr_binary_more >> 1);
 
     soe_sync #(.WIDTH(ADDR_BITS + 1)) u_rd_gray_sync (
         .clk(wr_clk),
@@ -47,10 +48,12 @@ module soe_async_fifo #(
             wr_binary <= {(ADDR_BITS + 1){1'b0}};
             wr_gray <= {(ADDR_BITS + 1){1'b0}};
             wr_full <= 1'b0;
+        end else if (write) begin
+            wr_binary <= wr_binary_more;
+            wr_gray <= wr_gray_more;
+            wr_full <= (wr_gray_more == full_pattern);
         end else begin
-            wr_binary <= wr_binary_next;
-            wr_gray <= wr_gray_next;
-            wr_full <= (wr_gray_next == full_pattern);
+            wr_full <= (wr_gray == full_pattern);
         end
     end
 
@@ -62,8 +65,8 @@ module soe_async_fifo #(
 
     // read side
     wire               read = rd_en && !rd_empty;
-    wire [ADDR_BITS:0] rd_binary_next = rd_binary + {{ADDR_BITS{1'b0}}, read};
-    wire [ADDR_BITS:0] rd_gray_next = rd_binary_next ^ (rd_binary_next >> 1);
+    wire [ADDR_BITS:0] rd_binary_more = rd_binary + 1'b1;
+    wire [ADDR_BITS:0] rd_gray_more = rd_binary_more ^ (rd_binary_more >> 1);
 
     soe_sync #(.WIDTH(ADDR_BITS + 1)) u_wr_gray_sync (
         .clk(rd_clk),
@@ -76,10 +79,12 @@ module soe_async_fifo #(
             rd_binary <= {(ADDR_BITS + 1){1'b0}};
             rd_gray <= {(ADDR_BITS + 1){1'b0}};
             rd_empty <= 1'b1;
+        end else if (read) begin
+            rd_binary <= rd_binary_more;
+            rd_gray <= rd_gray_more;
+            rd_empty <= (rd_gray_more == wr_gray_at_rd);
         end else begin
-            rd_binary <= rd_binary_next;
-            rd_gray <= rd_gray_next;
-            rd_empty <= (rd_gray_next == wr_gray_at_rd);
+            rd_empty <= (rd_gray == wr_gray_at_rd);
         end
     end
 

@@ -19,6 +19,9 @@ module soe_credit_sync (
     input  wire [2:0]   lk_cr_vc
 );
 
+    // 32 credits per vc, counted modulo 64
+    localparam BITS = 6;
+
     genvar vc;
 
     // credit return port registers
@@ -38,10 +41,10 @@ module soe_credit_sync (
     end
 
     // link side per-vc counts
-    reg  [3:0] sent [0:7];
-    reg  [3:0] returned [0:7];
-    reg  [31:0] sent_gray;
-    reg  [31:0] returned_gray;
+    reg  [BITS-1:0]   sent [0:7];
+    reg  [BITS-1:0]   returned [0:7];
+    reg  [8*BITS-1:0] sent_gray;
+    reg  [8*BITS-1:0] returned_gray;
     reg  [7:0] open;
     reg  [7:0] abort_pending;
     wire [7:0] link_credit;
@@ -62,25 +65,25 @@ module soe_credit_sync (
 
     generate
         for (vc = 0; vc < 8; vc = vc + 1) begin : g_link_vc
-            wire [3:0] in_flight = sent[vc] - returned[vc];
-            wire [3:0] sent_next = sent[vc] + {3'd0, sent_one[vc]};
+            wire [BITS-1:0] in_flight = sent[vc] - returned[vc];
+            wire [BITS-1:0] sent_next = sent[vc] + {{(BITS-1){1'b0}}, sent_one[vc]};
             wire       credit_back = credit_valid && (credit_vc == vc);
-            wire [3:0] returned_next = returned[vc] + {3'd0, credit_back};
+            wire [BITS-1:0] returned_next = returned[vc] + {{(BITS-1){1'b0}}, credit_back};
 
-            assign link_credit[vc] = !in_flight[3];
+            assign link_credit[vc] = !in_flight[BITS-1];
             assign sent_one[vc] = abort_select[vc] || (fifo_send && fifo_vc == vc);
 
             always @(posedge clk_link) begin
                 if (!link_rst_n) begin
-                    sent[vc] <= 4'd0;
-                    returned[vc] <= 4'd0;
-                    sent_gray[4*vc+3:4*vc] <= 4'd0;
-                    returned_gray[4*vc+3:4*vc] <= 4'd0;
+                    sent[vc] <= {BITS{1'b0}};
+                    returned[vc] <= {BITS{1'b0}};
+                    sent_gray[BITS*vc +: BITS] <= {BITS{1'b0}};
+                    returned_gray[BITS*vc +: BITS] <= {BITS{1'b0}};
                 end else begin
                     sent[vc] <= sent_next;
                     returned[vc] <= returned_next;
-                    sent_gray[4*vc+3:4*vc] <= sent_next ^ (sent_next >> 1);
-                    returned_gray[4*vc+3:4*vc] <= returned_next ^ (returned_next >> 1);
+                    sent_gray[BITS*vc +: BITS] <= sent_next ^ (sent_next >> 1);
+                    returned_gray[BITS*vc +: BITS] <= returned_next ^ (returned_next >> 1);
                 end
             end
 
@@ -144,18 +147,18 @@ module soe_credit_sync (
     end
 
     // core side
-    wire [31:0] sent_gray_at_core;
-    wire [31:0] returned_gray_at_core;
+    wire [8*BITS-1:0] sent_gray_at_core;
+    wire [8*BITS-1:0] returned_gray_at_core;
     wire        busy_at_core;
     reg  [1:0]  busy_delay;
 
-    soe_sync #(.WIDTH(32)) u_sent_sync (
+    soe_sync #(.WIDTH(8*BITS)) u_sent_sync (
         .clk(clk_core),
         .d(sent_gray),
         .q(sent_gray_at_core)
     );
 
-    soe_sync #(.WIDTH(32)) u_returned_sync (
+    soe_sync #(.WIDTH(8*BITS)) u_returned_sync (
         .clk(clk_core),
         .d(returned_gray),
         .q(returned_gray_at_core)
@@ -180,20 +183,24 @@ module soe_credit_sync (
     // returns seen so far, so a return is used one cycle late and a take never
     generate
         for (vc = 0; vc < 8; vc = vc + 1) begin : g_core_vc
-            reg  [3:0] pushed;
-            reg        ok;
-            wire [3:0] sent_at_core = gray_to_binary(sent_gray_at_core[4*vc+3:4*vc]);
-            wire [3:0] returned_at_core = gray_to_binary(returned_gray_at_core[4*vc+3:4*vc]);
-            wire [3:0] pushed_next = pushed + {3'd0, credit_take[vc]};
-            wire [3:0] outstanding = pushed_next - returned_at_core;
+            reg  [BITS-1:0] pushed;
+            reg             ok;
+            wire [BITS-1:0] sent_at_core = gray_to_binary(sent_gray_at_core[BITS*vc +: BITS]);
+            wire [BITS-1:0] returned_at_core = gray_to_binary(returned_gray_at_core[BITS*vc +: BITS]);
+            wire [BITS-1:0] pushed_more = pushed + 1'b1;
+            wire [BITS-1:0] outstanding = pushed - returned_at_core;
+            wire [BITS-1:0] outstanding_more = pushed_more - returned_at_core;
 
+            // the take arrives late in the cycle, so both counts are ready and it only selects
             always @(posedge clk_core) begin
                 if (!egress_rst_n) begin
                     pushed <= sent_at_core;
                     ok <= 1'b0;
+                end else if (credit_take[vc]) begin
+                    pushed <= pushed_more;
+                    ok <= !outstanding_more[BITS-1];
                 end else begin
-                    pushed <= pushed_next;
-                    ok <= !outstanding[3];
+                    ok <= !outstanding[BITS-1];
                 end
             end
 
@@ -201,13 +208,14 @@ module soe_credit_sync (
         end
     endgenerate
 
-    function [3:0] gray_to_binary;
-        input [3:0] gray;
+    function [BITS-1:0] gray_to_binary;
+        input [BITS-1:0] gray;
+        integer bit_index;
         begin
-            gray_to_binary[3] = gray[3];
-            gray_to_binary[2] = gray[3] ^ gray[2];
-            gray_to_binary[1] = gray[3] ^ gray[2] ^ gray[1];
-            gray_to_binary[0] = gray[3] ^ gray[2] ^ gray[1] ^ gray[0];
+            gray_to_binary[BITS-1] = gray[BITS-1];
+            for (bit_index = BITS - 2; bit_index >= 0; bit_index = bit_index - 1) begin
+                gray_to_binary[bit_index] = gray_to_binary[bit_index + 1] ^ gray[bit_index];
+            end
         end
     endfunction
 

@@ -82,7 +82,10 @@ module soe_ingress (
     reg [31:0] stamp_new;
     reg [31:0] stamp_old;
 
+    // a zero step is found by comparing the stamps, which keeps the zero
+    // test off the end of the subtraction
     wire [31:0] stamp_step = stamp_new - stamp_old;
+    wire        stamp_same = stamp_new == stamp_old;
 
     always @(posedge clk) begin
         if (take) begin
@@ -98,7 +101,7 @@ module soe_ingress (
             stamp_errors <= 16'd0;
         end else begin
             check_pending <= take & ~frame_start;
-            stamp_bad <= check_pending & ((stamp_step == 32'd0) | stamp_step[31]);
+            stamp_bad <= check_pending & (stamp_same | stamp_step[31]);
             if (stamp_bad && stamp_errors != 16'hffff) begin
                 stamp_errors <= stamp_errors + 16'd1;
             end

@@ -9,8 +9,8 @@ module soe_regs #(
     output wire [7:0]  rg_out_data,
 
     input  wire        clk_core,
-    input  wire        core_rst_n,
-    output wire        enable,
+    input  wire        core_ring_rst_n,
+    output reg         enable,
     output reg  [8:0]  frame_words,
     output reg  [7:0]  stop_mask,
     output reg  [7:0]  vc_mask,
@@ -133,9 +133,12 @@ module soe_regs #(
         end
     end
 
+    // FRAME_WORDS goes to the core clamped to 1..256
+    wire [8:0] ring_frame_limit = (ring_frame_words == 9'd0) ? 9'd1 : (ring_frame_words[8] ? 9'h100 : ring_frame_words);
+
     always @(posedge clk_ring) begin
         if (round_done) begin
-            config_hold <= {ring_enable, ring_frame_words, ring_stop_mask, ring_vc_mask};
+            config_hold <= {ring_enable, ring_frame_limit, ring_stop_mask, ring_vc_mask};
         end
     end
 
@@ -153,10 +156,11 @@ module soe_regs #(
     end
 
     // copy handshake, core side
+    // only the ring reset, synchronized to clk_core, clears this side. the copy
+    // keeps running through a core reset, which leaves the configuration current
+    // in the first core cycle after release.
     wire request_at_core;
     reg  acknowledge_core;
-    reg  loaded;
-    reg  core_enable;
 
     soe_sync #(.WIDTH(1)) u_req_sync (
         .clk(clk_core),
@@ -167,17 +171,15 @@ module soe_regs #(
     wire copy = (request_at_core != acknowledge_core);
 
     always @(posedge clk_core) begin
-        if (!core_rst_n) begin
+        if (!core_ring_rst_n) begin
             acknowledge_core <= 1'b0;
-            loaded <= 1'b0;
-            core_enable <= 1'b1;
+            enable <= 1'b1;
             frame_words <= 9'h100;
             stop_mask <= 8'hFF;
             vc_mask <= 8'hFF;
         end else if (copy) begin
             acknowledge_core <= request_at_core;
-            loaded <= 1'b1;
-            {core_enable, frame_words, stop_mask, vc_mask} <= config_hold;
+            {enable, frame_words, stop_mask, vc_mask} <= config_hold;
         end
     end
 
@@ -188,8 +190,5 @@ module soe_regs #(
     end
 
     assign acknowledge = acknowledge_core;
-
-    // ingress stays closed until the first copy after a core reset lands
-    assign enable = loaded && core_enable;
 
 endmodule

@@ -63,11 +63,19 @@ module soe_swap_ctrl (
         end
     end
 
+    // the increment comes from a register, so swap_fire only selects it.
+    // swaps are at least three cycles apart, which gives swap_next time to settle.
+    reg [31:0] swap_next;
+
+    always @(posedge clk) begin
+        swap_next <= swap_count + 32'd1;
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
             swap_count <= 32'd0;
         end else if (swap_fire) begin
-            swap_count <= swap_count + 32'd1;
+            swap_count <= swap_next;
         end
     end
 
