@@ -167,14 +167,14 @@ the flow that is not named has not been run yet.
    * - C2
      - high
      - Resetting the core's credit counters on a core reset gives the core
-       8 credits per VC while the adapter still holds flits, so the
+       its full credits per VC while the adapter still holds flits, so the
        adapter's buffers overflow. Keeping them while the egress FIFO is
        flushed loses the credits of the dropped flits, so the VC starves.
      - The link side keeps per-VC counts of sent flits and returned
        credits that only ``link_rst_n`` clears. The core reloads its count
        of pushed flits from the sent count while its side is in reset.
      - ``reset_core`` and ``reset_link``, each followed by a check that
-       every VC has exactly 8 credits, and ``credit_starve``.
+       every VC has exactly its 32 credits, and ``credit_starve``.
      - ``reset_core``, ``reset_link`` and ``credit_starve`` pass on the
        RTL.
    * - C3
@@ -219,7 +219,7 @@ the flow that is not named has not been run yet.
        credits return. This is accepted.
      - ``credit_starve``, each VC starved in turn with one VC per lane. The
        other lanes must deliver their first packet and the starved VC must
-       use exactly its 8 credits.
+       use exactly its 32 credits.
      - ``credit_starve`` passes on the RTL. The move to another VC is not
        checked on its own.
 

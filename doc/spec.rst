@@ -216,12 +216,12 @@ A frame that completes while readout is held for a pending abort flit after
 a core reset is dropped whole.
 
 Credits across a reset. The link side counts, for each VC, the flits sent
-on ``lk_tx`` and the credits returned on ``lk_cr`` in free-running 4-bit
+on ``lk_tx`` and the credits returned on ``lk_cr`` in free-running 6-bit
 counters that only ``link_rst_n`` clears, because only a link reset also
 clears the adapter's buffers. The core side counts the flits it pushes into
 the egress FIFO. While the core side is held in reset, its pushed count is
 loaded from the synchronized sent count, because the FIFO is empty then. A
-VC has a credit while pushed minus returned, modulo 16, is below 8. Credits
+VC has a credit while pushed minus returned, modulo 64, is below 32. Credits
 returned during a core reset are therefore kept, and flits dropped from the
 egress FIFO never held a credit at the adapter.
 
@@ -347,7 +347,7 @@ the header, in round-robin order among its enabled VCs that have a credit,
 and keeps it for the whole packet. A lane whose VC has run out of credit
 therefore moves to another of its enabled VCs at its next packet. Every flit
 needs one credit on its VC when it is pushed into the egress FIFO. Each VC
-has 8 credits after a link reset. The adapter returns one credit per
+has 32 credits after a link reset, so the adapter holds 32 flits per VC. The adapter returns one credit per
 ``lk_cr_valid`` cycle on VC ``lk_cr_vc``. A lane none of whose VCs is
 enabled stalls.
 
@@ -362,15 +362,17 @@ to fill that queue stalls readout as a whole until its credits return.
 Egress sends one flit in every link cycle while the egress FIFO holds flits.
 ``lk_tx`` has no ready, and the credits guarantee room at the adapter.
 
-Because a packet stays on one VC, a lane has at most 8 flits in flight, and
-the block at most 8 x ``LANES``. The link carries a flit in every cycle
-while a frame of incompressible data drains only if the credit round trip,
-from the push of a flit to the core's use of its returned credit, stays
-under about 15 core cycles at ``LANES`` = 2. The adapter must return each
-credit at most 8 link cycles after its flit leaves on ``lk_tx``. The
-workload run returns credits 6 to 8 link cycles after the flit, one credit
-per link cycle, and measures the egress rate under that delay, counting only
-link cycles in which every enabled VC still had a credit at the adapter.
+Because a packet stays on one VC, a lane has at most 32 flits in flight.
+The credit round trip, from the push of a flit to the core's use of its
+returned credit, is about 17 to 20 core cycles when the adapter returns the
+credit within 8 link cycles of the flit leaving on ``lk_tx``: the push, the
+egress FIFO crossing, the ``lk_tx`` register, the adapter, the Gray count
+crossing back and the ``credit_ok`` register. With 32 credits a single lane
+can therefore fill every link cycle on its own, with about 40% to spare.
+The adapter must return each credit at most 8 link cycles after its flit
+leaves on ``lk_tx``. The workload run returns credits 6 to 8 link cycles
+after the flit, one credit per link cycle, and measures the egress rate
+under that delay.
 
 Swap
 ----

@@ -1,5 +1,5 @@
 -- scaled to 2 lanes with one VC each, 2 credits per VC on 2-bit counts (the
--- same ratio as 8 credits on 4-bit counts), an egress FIFO of 2 flits and
+-- same ratio as 32 credits on 6-bit counts), an egress FIFO of 2 flits and
 -- packets of 3 flits, with at most 2 reset assertions per run. Left out: VC
 -- choice within a lane, the host receive direction, and a Gray count sampled
 -- in the middle of the jump to zero at a link reset.
