@@ -12,6 +12,7 @@ module soe_tb;
   localparam int CORE_HISTORY = 65536;
   localparam int LINK_HISTORY = 32768;
   localparam int NEVER = 32'h7fff_ffff;
+  localparam int VC_CREDITS = 32;
 
   // inputs change this long after their launching edge, as from a neighbour's flop
   localparam real DRIVE_DELAY = 0.05;
@@ -157,28 +158,66 @@ module soe_tb;
 
   initial forever #5 scan_clk = ~scan_clk;
 
-  // phase monitor on the core clock pin
+  real hi_rise_time = 0.0;
+  real hi_period = 0.9434;
+  real lo_rise_time = 0.0;
+
+  always @(posedge pll_hi) begin
+    hi_period = $realtime - hi_rise_time;
+    hi_rise_time = $realtime;
+  end
+
+  always @(posedge pll_lo)
+    lo_rise_time = $realtime;
+
+  // phase monitor on the core clock pin. a core reset asserted while the pll_lo branch is open
+  // may cut one phase short, so one short phase is let pass in each core reset.
   real core_rise_time = -1.0;
   real core_fall_time = -1.0;
+  real core_previous_rise = -1.0;
+  real core_period = 0.0;
   real min_phase = 100.0;
+  int reset_short_phases = 0;
+  int excused_phases = 0;
+
+  task automatic check_phase(input real length, input string level);
+    if (length >= 0.4695) begin
+      if (length < min_phase)
+        min_phase = length;
+    end else if (!core_rst_n && reset_short_phases == 0) begin
+      reset_short_phases++;
+      excused_phases++;
+    end else begin
+      fail($sformatf("clk_core_out %s phase %0.4f ns", level, length));
+    end
+  endtask
+
+  always @(negedge core_rst_n)
+    reset_short_phases = 0;
+
+  // the branches gate the pll outputs and are ORed, so in zero-delay simulation the core clock
+  // rises only in the time step of a pll rising edge. the check waits 1 ps because the pll edge
+  // may be taken in a later delta than the core clock edge.
+  always @(posedge clk_core_out) begin
+    real rise;
+    rise = $realtime;
+    #0.001;
+    if (armed && rise != hi_rise_time && rise != lo_rise_time)
+      fail($sformatf("clk_core_out rose %0.4f ns after pll_hi and %0.4f ns after pll_lo rose",
+                     rise - hi_rise_time, rise - lo_rise_time));
+  end
 
   always @(posedge clk_core_out) begin
-    if (armed && core_fall_time >= 0.0) begin
-      if ($realtime - core_fall_time < min_phase)
-        min_phase = $realtime - core_fall_time;
-      if ($realtime - core_fall_time < 0.4695)
-        fail($sformatf("clk_core_out low phase %0.4f ns", $realtime - core_fall_time));
-    end
+    if (armed && core_fall_time >= 0.0)
+      check_phase($realtime - core_fall_time, "low");
+    core_previous_rise = core_rise_time;
     core_rise_time = $realtime;
+    core_period = core_rise_time - core_previous_rise;
   end
 
   always @(negedge clk_core_out) begin
-    if (armed && core_rise_time >= 0.0) begin
-      if ($realtime - core_rise_time < min_phase)
-        min_phase = $realtime - core_rise_time;
-      if ($realtime - core_rise_time < 0.4695)
-        fail($sformatf("clk_core_out high phase %0.4f ns", $realtime - core_rise_time));
-    end
+    if (armed && core_rise_time >= 0.0)
+      check_phase($realtime - core_rise_time, "high");
     core_fall_time = $realtime;
   end
 
@@ -267,6 +306,7 @@ module soe_tb;
   logic [223:0] data_previous = '0;
   logic [255:0] vector_word [VECTOR_WORDS];
   int vector_position = 0;
+  int loud_lane = -1;
   logic [255:0] explicit_word [$];
 
   function automatic logic [223:0] random_data();
@@ -284,6 +324,22 @@ module soe_tb;
     if (src_mode == 1) begin
       vector_position = (vector_position + 1) % VECTOR_WORDS;
       return vector_word[vector_position];
+    end
+    // every stamp byte and nearly every data byte change, so records of 32 to 36 bytes start
+    // at any byte of a flit. with a loud lane set, the words of the other lanes repeat their
+    // predecessor and make records of about 5 bytes.
+    if (src_mode == 4) begin
+      if (loud_lane >= 0 && fr_fill % lanes != loud_lane) begin
+        stamp_value = stamp_value + 1;
+        return {stamp_value, data_previous};
+      end
+      stamp_value = stamp_value + 1 + (rnd() % 32'h7fff_fffe);
+      delta = '0;
+      for (int i = 0; i < 28; i++)
+        if (rnd() % 32 != 0)
+          delta[8*i +: 8] = rnd();
+      data_previous = data_previous ^ delta;
+      return {stamp_value, data_previous};
     end
     stamp_value = stamp_value + 1 + (rnd() % 3);
     if (src_mode == 2) begin
@@ -347,7 +403,7 @@ module soe_tb;
   int link_high_edges = 0;
   int core_low_link_edges = 0;
   int outstanding [8];
-  int credit_due [8][32];
+  int credit_due [8][64];
   int credit_head [8];
   int credit_tail [8];
   bit credit_hold [8];
@@ -872,7 +928,7 @@ module soe_tb;
     // credit availability at the start of this cycle
     available = 1'b1;
     for (int v = 0; v < 8; v++)
-      if (vc_allowed[v] && outstanding[v] >= 8)
+      if (vc_allowed[v] && outstanding[v] >= VC_CREDITS)
         available = 1'b0;
     if (lcyc < LINK_HISTORY) begin
       eg_credit_history[lcyc] = available;
@@ -888,9 +944,9 @@ module soe_tb;
       outstanding[vc]++;
       if (outstanding[vc] > max_outstanding)
         max_outstanding = outstanding[vc];
-      if (outstanding[vc] > 8)
+      if (outstanding[vc] > VC_CREDITS)
         fail($sformatf("credit overflow on VC %0d: %0d flits held by the adapter", vc, outstanding[vc]));
-      credit_due[vc][credit_tail[vc] % 32] = lcyc + credit_delay + (credit_jitter > 0 ? rnd() % credit_jitter : 0);
+      credit_due[vc][credit_tail[vc] % 64] = lcyc + credit_delay + (credit_jitter > 0 ? rnd() % credit_jitter : 0);
       credit_tail[vc]++;
       if (lk_tx_last_sampled && lk_tx_data_sampled == '1) begin
         if (pkt_len[vc] == 0)
@@ -929,7 +985,7 @@ module soe_tb;
     if (!adapter_reset) begin
       for (int i = 0; i < 8 && !returned; i++) begin
         vc = (credit_rr + i) % 8;
-        if (credit_head[vc] != credit_tail[vc] && !credit_hold[vc] && credit_due[vc][credit_head[vc] % 32] <= lcyc) begin
+        if (credit_head[vc] != credit_tail[vc] && !credit_hold[vc] && credit_due[vc][credit_head[vc] % 64] <= lcyc) begin
           credit_head[vc]++;
           outstanding[vc]--;
           lk_cr_valid <= #(DRIVE_DELAY) 1'b1;
@@ -1397,59 +1453,68 @@ module soe_tb;
     reset_acknowledged_swap();
   endtask
 
-  // both lanes stopped inside a packet, with no credit on either VC at the core reset
+  // both lanes stopped inside a packet, with no credit on either VC at the core reset. each
+  // pair of VCs takes a turn, so that every VC owes one abort flit once.
   task automatic reset_open_packets();
-    real start;
-    int aborts_before;
     config_write(8'h02, 32'd32);
     frame_words = 32;
-    config_write(8'h04, 32'h03);
-    vc_allowed = 8'h03;
     src_mode = 0;
     src_gap = 0;
+    for (int pair = 0; pair < 4; pair++)
+      abort_pair(2 * pair, 2 * pair + 1);
+    config_write(8'h04, 32'hff);
+    vc_allowed = 8'hff;
+    check_every_credit();
+  endtask
+
+  task automatic abort_pair(input int first, input int second);
+    real start;
+    int aborts_before;
     credit_delay = 4;
     credit_jitter = 2;
-    credit_hold[0] = 1'b1;
-    credit_hold[1] = 1'b1;
+    drain(20000.0);
+    vc_allowed = '0;
+    vc_allowed[first] = 1'b1;
+    vc_allowed[second] = 1'b1;
+    config_write(8'h04, {24'h0, vc_allowed});
+    credit_hold[first] = 1'b1;
+    credit_hold[second] = 1'b1;
     send_frames(1);
     start = $realtime;
-    while (!(outstanding[0] == 8 && outstanding[1] == 8 && pkt_len[0] > 0 && pkt_len[1] > 0)) begin
+    while (!(outstanding[first] == VC_CREDITS && outstanding[second] == VC_CREDITS && pkt_len[first] > 0 && pkt_len[second] > 0)) begin
       link_cycles(1);
       if ($realtime - start > 5000.0)
-        fail("packets on VC 0 and VC 1 never stalled open");
+        fail($sformatf("packets on VC %0d and VC %0d never stalled open", first, second));
     end
     link_cycles(20);
     aborts_before = aborts_seen;
-    $display("core reset with packets of %0d and %0d flits open on VC 0 and VC 1", pkt_len[0], pkt_len[1]);
+    $display("core reset with packets of %0d and %0d flits open on VC %0d and VC %0d", pkt_len[first], pkt_len[second], first, second);
     core_rst_n = 1'b0;
 
-    // VC 1 gets its credits back during the reset and VC 0 only after it
+    // the second VC gets its credits back during the reset and the first only after it
     #10.0;
-    credit_hold[1] = 1'b0;
+    credit_hold[second] = 1'b0;
     #30.0;
-    if (pkt_len[1] != 0)
-      fail("no abort on VC 1 during the core reset once it had a credit");
-    if (pkt_len[0] == 0 || aborts_seen != aborts_before + 1)
-      fail($sformatf("%0d aborts during the core reset, expected one on VC 1", aborts_seen - aborts_before));
+    if (pkt_len[second] != 0)
+      fail($sformatf("no abort on VC %0d during the core reset once it had a credit", second));
+    if (pkt_len[first] == 0 || aborts_seen != aborts_before + 1)
+      fail($sformatf("%0d aborts during the core reset, expected one on VC %0d", aborts_seen - aborts_before, second));
     core_rst_n = 1'b1;
 
-    // the abort on VC 0 stays pending well past the release of the joint reset
+    // the abort on the first VC stays pending well past the release of the joint reset
     #100.0;
-    if (pkt_len[0] == 0)
-      fail("abort on VC 0 sent without a credit");
-    credit_hold[0] = 1'b0;
+    if (pkt_len[first] == 0)
+      fail($sformatf("abort on VC %0d sent without a credit", first));
+    credit_hold[first] = 1'b0;
     start = $realtime;
-    while (pkt_len[0] != 0) begin
+    while (pkt_len[first] != 0) begin
       link_cycles(1);
       if ($realtime - start > 200.0)
-        fail("no abort on VC 0 after its credits returned");
+        fail($sformatf("no abort on VC %0d after its credits returned", first));
     end
     link_cycles(50);
     if (aborts_seen != aborts_before + 2)
       fail($sformatf("%0d aborts for two open packets", aborts_seen - aborts_before));
-    config_write(8'h04, 32'hff);
-    vc_allowed = 8'hff;
-    check_every_credit();
   endtask
 
   // the domains keep their acknowledgments up through the reset. the requests must not rise
@@ -1846,19 +1911,23 @@ module soe_tb;
     $display("force latency 5 cycles, %0d strobes checked, STATUS %08h", strobes_checked, status);
   endtask
 
-  // hold every credit of VC v, whose lane must then stop with exactly 8 flits at the adapter
-  task automatic starve_vc(input int v, input bit others_checked);
+  // hold every credit of VC v, whose lane must then stop with every credit used at the adapter.
+  // alone, the other lanes have no VC and nearly empty records, so that they take many words
+  // before readout stops and the starved lane pushes its last flits back to back.
+  task automatic starve_vc(input int v, input bit others_checked, input bit alone = 1'b0);
     logic [7:0] mask;
     int lane;
     int first_frame;
     lane = v % lanes;
     mask = 8'h00;
     for (int l = 0; l < lanes; l++)
-      mask[l == lane ? v : l] = 1'b1;
+      if (l == lane || !alone)
+        mask[l == lane ? v : l] = 1'b1;
     drain(20000.0);
     config_write(8'h04, {24'h0, mask});
     vc_allowed = mask;
     credit_hold[v] = 1'b1;
+    loud_lane = alone ? lane : -1;
     first_frame = fr_count;
     send_frames(1);
     wait_frames(5000.0);
@@ -1872,12 +1941,18 @@ module soe_tb;
       if (n % lanes == lane && sb_seen[fr_base[first_frame] + n] && n >= 8 * lanes)
         fail($sformatf("VC %0d starved: lane %0d still delivered word %0d", v, lane, n));
     end
-    if (outstanding[v] != 8)
-      fail($sformatf("VC %0d starved with %0d flits outstanding, expected all 8 credits used", v, outstanding[v]));
+    if (outstanding[v] != VC_CREDITS)
+      fail($sformatf("VC %0d starved with %0d flits outstanding, expected all %0d credits used", v, outstanding[v], VC_CREDITS));
     credit_hold[v] = 1'b0;
+    loud_lane = -1;
+    // the mask widens while the other lanes wait, so the bench allows their VCs first
+    if (alone) begin
+      vc_allowed = 8'hff;
+      config_write(8'h04, 32'hff);
+    end
   endtask
 
-  // a lost or extra credit on any VC shows as a count other than 8 when that VC is starved
+  // a lost or extra credit on any VC shows as a wrong count when that VC is starved
   task automatic check_every_credit();
     int saved_mode;
     saved_mode = src_mode;
@@ -1897,10 +1972,12 @@ module soe_tb;
   task automatic run_credit_starve();
     config_write(8'h02, 32'd32);
     frame_words = 32;
-    src_mode = 0;
+    src_mode = 4;
     credit_delay = 3;
-    for (int v = 0; v < 8; v++)
+    for (int v = 0; v < 8; v++) begin
       starve_vc(v, 1'b1);
+      starve_vc(v, 1'b0, 1'b1);
+    end
     drain(20000.0);
     config_write(8'h04, 32'hff);
     vc_allowed = 8'hff;
@@ -2064,8 +2141,41 @@ module soe_tb;
       fail($sformatf("STATUS %08h, expected an empty active table and no shadow table", value));
   endtask
 
+  // pll_lo is moved by stretching one high phase, so that its rising edge two edges on comes
+  // offset after a rising edge of pll_hi
+  task automatic align_plls(input real offset);
+    real gap;
+    @(negedge pll_lo);
+    gap = $realtime + 3.0 * lo_half - hi_rise_time - offset;
+    gap = gap - hi_period * $floor(gap / hi_period);
+    lo_stretch = (gap > 0.0005 && gap < hi_period - 0.0005) ? hi_period - gap : 0.0;
+    @(posedge pll_lo);
+    @(posedge pll_lo);
+  endtask
+
+  // clk_sel leaves base and returns after k steps. once it is steady the clock must run from
+  // the named branch within 5 cycles of each source.
+  task automatic sweep_return(input bit base, input real offset, input real step, input int steps);
+    real period;
+    real settled;
+    period = base ? 2.0 * lo_half : hi_period;
+    for (int k = 0; k <= steps; k++) begin
+      align_plls(offset);
+      clk_sel = !base;
+      #(k * step);
+      clk_sel = base;
+      #(5.0 * 2.0 * lo_half + 5.0 * hi_period);
+      settled = $realtime;
+      #(2.0 * period + 0.05);
+      if (core_previous_rise < settled || core_period < period - 0.002 || core_period > period + 0.002)
+        fail($sformatf("clk_core_out period %0.4f ns after clk_sel %0b returned %0.3f ns after leaving, expected %0.4f ns",
+                       core_period, base, k * step, period));
+    end
+  endtask
+
   task automatic run_rate_switch();
     real offsets [8] = '{0.3, 0.9, 1.6, 2.4, 3.3, 4.1, 5.2, 6.6};
+    real pll_offsets [4] = '{0.0, 0.236, 0.472, 0.708};
     config_write(8'h02, 32'd32);
     frame_words = 32;
     src_mode = 2;
@@ -2105,6 +2215,44 @@ module soe_tb;
       #30.0;
       lo_stretch = 0.37;
     end
+
+    // return swept over 4 ns in 10 ps steps from both modes at four pll phases, with frames
+    // and swaps running throughout
+    src_gap = 85;
+    send_frames(400);
+    for (int p = 0; p < 4; p++) begin
+      sweep_return(1'b0, pll_offsets[p], 0.01, 400);
+      sweep_return(1'b1, pll_offsets[p], 0.01, 400);
+    end
+    clk_sel = 1'b0;
+    $display("clk_sel return swept at 4 pll phases across %0d swaps", swaps_seen);
+    src_gap = 5;
+    send_frames(0);
+    wait_frames(20000.0);
+    drain(60000.0);
+
+    // core resets in REDUCED at eight points of the pll_lo period and four pll phases. the mux
+    // must run from pll_hi while the core is held.
+    set_mode(1'b1);
+    core_cycles(40);
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < 8; k++) begin
+        align_plls(pll_offsets[p]);
+        #(0.05 + 0.156 * k);
+        core_rst_n = 1'b0;
+        #12.0;
+        if (core_period < hi_period - 0.002 || core_period > hi_period + 0.002)
+          fail($sformatf("clk_core_out period %0.4f ns in core reset", core_period));
+        core_rst_n = 1'b1;
+        core_cycles(20);
+        send_frames(1);
+        wait_frames(5000.0);
+      end
+    end
+    $display("%0d short clk_core_out phases in 32 core resets", excused_phases);
+    set_mode(1'b0);
+    core_cycles(40);
+
     queue_table(30);
     wait_host_idle(20000.0, 1'b1);
     core_cycles(40);
