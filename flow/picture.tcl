@@ -1,0 +1,2 @@
+read_db $::env(PICTURE_ODB)
+gui::show "source flow/picture_view.tcl" false

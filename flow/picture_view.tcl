@@ -1,0 +1,13 @@
+set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
+gui::fit
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Layers/M9" visible true
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Nets/Power" visible true
+gui::set_display_controls "Nets/Ground" visible true
+gui::set_display_controls "Blockages/*" visible true
+gui::set_display_controls "Misc/Instances/Blockages" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+save_image -resolution [expr {$height / 700.0}] $::env(PICTURE_PNG)
