@@ -25,3 +25,11 @@ ci:
 
 signoff:
 	$(SIGNOFF) run $(CONFIG)
+
+# layout pictures of the placed trial, committed under runs/
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+
+.PHONY: pictures
+pictures: build/soe/3_place.odb
+	PICTURE_ODB=$< PICTURE_PNG=$(CURDIR)/runs/place_trial.png PICTURE_PIXELS=700 $(PICTURE)
+	PICTURE_ODB=$< PICTURE_PNG=$(CURDIR)/runs/place_trial_small.png PICTURE_PIXELS=280 $(PICTURE)

@@ -536,7 +536,7 @@ Unit boundaries
 ---------------
 
 The RTL has one module per file under ``rtl/``. ``LANES`` is a parameter of
-``soe`` (1 to 4). The core units exchange the following signals; every
+``soe`` (1 to 4, default 1). The core units exchange the following signals; every
 reset named here is active low and synchronous.
 
 Frame store (``soe_frame_store``). Write port ``wr_en``, ``wr_half``,
@@ -921,6 +921,11 @@ moves the count by about 11,000. ``LANES`` is set from the first synthesis
 and a trial placement with a trial clock tree and hold repair, to the value
 whose placed instance count comes nearest 46,000. The count must in any case
 stay under the ceiling of 92,000 cells in the specification's limits.
+
+The trial placement sets ``LANES`` to 1, the default of ``soe``. A lane
+synthesizes to about 13,900 cells, and the trial counted 55,068 instances
+at one lane and 68,996 at two after its tree and hold repair, taps and
+macros left out. The run records give the figures and their runs.
 
 Floorplan
 ---------

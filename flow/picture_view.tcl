@@ -10,4 +10,4 @@ gui::set_display_controls "Nets/Ground" visible true
 gui::set_display_controls "Blockages/*" visible true
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
-save_image -resolution [expr {$height / 700.0}] $::env(PICTURE_PNG)
+save_image -resolution [expr {$height / $::env(PICTURE_PIXELS)}] $::env(PICTURE_PNG)

@@ -1,5 +1,5 @@
 module soe #(
-    parameter LANES = 2
+    parameter LANES = 1
 ) (
     input  wire         pll_hi,
     input  wire         pll_lo,

@@ -1,0 +1,94 @@
+Runs
+====
+
+Every run below was made on this machine with the project's own flow
+(``make synth`` to ``make cts``, eight threads) or the sign-off command. The
+trial runs stop at the trial clock tree, so no run has been routed yet and
+the overflow and DRC columns are empty. Setup figures are at SS in FULL,
+hold figures at FF, both with placement-estimated parasitics. Instance
+counts are standard cells without taps, fill and macros; the tap cells are
+given separately.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - LANES
+     - stage reached
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - record
+   * - synth-l2
+     - 2
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 49,671
+     - 16,155 with macros
+     - :doc:`trial_lanes`
+   * - place-l2
+     - 2
+     - placement
+     - +116.9 (ideal clocks)
+     - 0
+     - 
+     - 
+     - 
+     - 52,207 + 4,840 taps
+     - 17,885 with macros
+     - :doc:`trial_lanes`
+   * - cts-l2
+     - 2
+     - trial tree, hold repair
+     - +21.9
+     - 0
+     - -58.2
+     - 
+     - 
+     - 68,996 + 4,840 taps
+     - 
+     - :doc:`trial_lanes`
+   * - synth-l1
+     - 1
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 35,787
+     - 14,048 with macros
+     - :doc:`trial_lanes`
+   * - place-l1
+     - 1
+     - placement
+     - +107.7 (ideal clocks)
+     - 0
+     - 
+     - 
+     - 
+     - 37,933 + 4,428 taps
+     - 15,467 with macros
+     - :doc:`trial_lanes`
+   * - cts-l1
+     - 1
+     - trial tree, hold repair
+     - +19.0 in the stage, +5.7 read back
+     - 0
+     - -18.5 in the stage, -51.9 read back
+     - 
+     - 
+     - 55,068 + 4,428 taps
+     - 17,093 with macros
+     - :doc:`trial_clock_tree`
+
+The bench, mutant and model-checking runs are recorded in
+:doc:`bench_bringup` and :doc:`protocol_models`.

@@ -1,0 +1,58 @@
+Lane count from the trial placement
+===================================
+
+The lane count is the sizing parameter of the block (1 to 4, planned 2). It
+was set from the first synthesis and a trial placement with the trial clock
+tree and hold repair, to the value whose placed instance count comes
+nearest 46,000.
+
+Both values were run through the same scripts on the same RTL (the tree at
+the commit that sets 32 credits per VC), one with the parameter at 2 and one
+at 1. Synthesis gives 13,884 more cells for the second lane and its share of
+the packetizer. Counts are standard-cell instances without taps, fill and
+macros; the taps are listed apart because the plan's estimate leaves them
+out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - synthesized cells
+     - placed
+     - after the trial tree and hold repair
+     - with taps
+     - die (um)
+   * - 2
+     - 49,671
+     - 52,207
+     - 68,996
+     - 73,836
+     - 217.3 x 145.3
+   * - 1
+     - 35,787
+     - 37,933
+     - 55,068
+     - 59,534
+     - 200.2 x 138.2
+
+One lane comes nearest 46,000 (9,068 over, against 22,996 over for two
+lanes), so ``LANES`` is 1. The lead is not robust to the clock tree: about
+14,000 of the cells after the tree are hold buffers that the trial tree's
+skew of about 250 ps causes (see :doc:`trial_clock_tree`). Without them the
+two values would stand at about 40,000 and 54,000, and one lane would
+still be the nearer.
+
+A lane synthesizes to about 13,900 cells against the 11,000 of the plan,
+mostly its 8-flit output ring with byte enables and four registered stages
+of the compaction network, while the rest of the block is smaller than
+planned. With one lane the credit round trip binds the egress rate, which is
+why each VC has 32 credits; the workload run measures 100% of link cycles
+with a flit at one lane (``bench_egress_rate_pct``).
+
+Placed setup slack at SS in FULL, with ideal clocks, scan flops, clock gates,
+5% OCV and the specification's uncertainty, is +107.7 ps at one lane and
++116.9 ps at two, inside the bar of -47 ps (5% of the period).
+
+Not checked here: REDUCED and SHIFT timing after placement (the early
+sign-off run times every mode with ideal clocks), routing, and any count
+after a clock tree that meets its budget.
