@@ -1,9 +1,9 @@
 SIGNOFF ?= signoff
 CONFIG := signoff/soe.toml
 
-.PHONY: all test ci bench early signoff lock
+.PHONY: all test ci ci-function ci-early ci-floorplan bench signoff lock
 
-all: place
+all: cts
 
 -include flow/flow.mk
 -include model/murphi/murphi.mk
@@ -17,11 +17,25 @@ bench:
 
 test: ci
 
+# Each step runs even if an earlier one failed, and the last line counts them.
+CI_STEPS = ci-function ci-flow ci-early ci-floorplan
+
 ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "step $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
-	$(MAKE) ci-flow
-	$(SIGNOFF) run $(CONFIG) --early build/soe/3_place.odb
-	$(MAKE) check-floorplan
+
+ci-early: build/soe/3_1_global_place.odb
+	$(SIGNOFF) run $(CONFIG) --early build/soe/3_1_global_place.odb --out build/signoff/soe.early
+
+ci-floorplan: build/soe/3_1_global_place.odb
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_ODB=build/soe/3_1_global_place.odb
 
 signoff:
 	$(SIGNOFF) run $(CONFIG)
