@@ -163,7 +163,10 @@ the flow that is not named has not been run yet.
      - ``rate_switch``, which checks the phases of ``clk_core_out`` with
        no lost or duplicated word allowed. Every bench run clocks the
        neighbours from ``clk_core_out``.
-     - ``rate_switch`` passes on the RTL.
+     - ``rate_switch`` passes on the RTL. Open: the port is taken at the
+       tree's root, so in the trial tree it leads the port registers by
+       about the tree's insertion; it must come from a tap aligned with the
+       port registers, which the clock-tree work has not done yet.
    * - C2
      - high
      - Resetting the core's credit counters on a core reset gives the core
