@@ -89,6 +89,17 @@ given separately.
      - 55,068 + 4,428 taps
      - 17,093 with macros
      - :doc:`trial_clock_tree`
+   * - cts-l1b
+     - 1
+     - trial tree, hold repair
+     - +66.3
+     - 0
+     - +9.6
+     - 
+     - 
+     - 46,320 + 4,428 taps
+     - 
+     - :doc:`trial_clock_tree`
 
 The bench, mutant and model-checking runs are recorded in
 :doc:`bench_bringup` and :doc:`protocol_models`.

@@ -50,18 +50,77 @@ with one corner loaded and the mode's constraints::
      - 4.6%
      - at most 32%
 
-Causes found so far. About 213 ps lie ahead of the tree's root buffer: the
-port driver, two buffers that the tree builder put on ``pll_hi`` ahead of
-the mux, the branch gate, the combine stage and the test mux driving the
-root net. Those branch buffers and the slow edge of the ``scan_mode``
-inverter that feeds the three test muxes also distort the duty cycle, so
-the matched combine stage alone does not hold the phases at 470 ps. The
-gated branches are not balanced against the free ones, and the skew drives
-the hold repair, which inserted about a quarter of the block's cells and
-still stopped with hold misses (RSZ-0064).
+Causes found in this run's paths and placement:
 
-This trial does not meet R7 or R6. The fixes of the plan (no tree on the
-branch nets, root buffer right after the test mux, gated nets listed for the
-tree builder, SRAM clocks about 50 ps early, a trunk along the middle band)
-are the next step of the clock-tree work; until then the figures above are
-the measured state.
+- Global placement had put the core test mux 75 um from the combine stage's
+  NAND, and the tree builder moved it again, so the NAND2x2 drove the long
+  wire with 109 ps of slew. The tree builder also put two BUFx12 on each
+  PLL net ahead of the branch gates and a small tree on the mux's own
+  control flops.
+- Synthesis gives one clock gate per enable, and these spanned the die:
+  one gate drove 1,576 registers, six drove 318 each. Each gated net got a
+  deep tree of its own, balanced only coarsely against the free registers.
+- The ``scan_mode`` inverter that feeds the three test muxes was an INVx1
+  with slew violations.
+
+Fixes in the next run (cts-l1b). The test mux is placed beside the NAND and
+held there while the tree is built; trees are built only from the three
+test-mux outputs, so the PLL nets and the branch nets carry no buffers;
+every clock gate outside the mux is split into local copies of at most 20
+registers, each an SLVT ICGx3 that drives its registers in place of a leaf
+buffer (184 gates and 453 copies); the ``scan_mode`` inverter is an SLVT
+INVx4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cts-l1
+     - cts-l1b
+     - limit
+   * - insertion at SS, FULL
+     - 362 to 616 ps
+     - 240 to 435 ps
+     - under 350 ps
+   * - insertion at FF, FULL
+     - 251 to 430 ps
+     - 165 to 303 ps
+     - under 350 ps
+   * - skew at SS / FF, FULL
+     - 253 / 178 ps
+     - 195 / 138 ps
+     - under 80 ps
+   * - PLL pin to the mux output, SS
+     - 138 ps
+     - 74 ps
+     - 80 ps to the root buffer
+   * - mux output phases at SS, FULL (own check, with derates)
+     - 446 / 460 ps
+     - 456 / 459 ps
+     - at least 470 ps
+   * - hold buffers
+     - 14,323, repair stopped with misses
+     - 7,137, repair met
+     - 
+   * - setup / hold worst slack
+     - +19.0 / -18.5 ps
+     - +66.3 / +9.6 ps
+     - 
+   * - instances without taps and macros
+     - 55,068
+     - 46,320
+     - about 46,000
+   * - SLVT share
+     - 4.6%
+     - 2.7%
+     - at most 32%
+
+The tree still misses R7 and R6. The tree builder puts its first buffers
+near the middle of the die, about 105 um from the test mux, so there is no
+root buffer right after the mux and no trunk along the middle band yet; the
+skew has not been split into gated and free registers to find its cause;
+the project's pulse-width figure includes the 5% derates without removing
+common-path pessimism, and sign-off's own pulse-width check has not been
+run on it. ``clk_core_out`` is still taken at the root, ahead of the tree.
+The copies of the clock gates are new cells that a comparison with the
+synthesized netlist must prove as clock gates.

@@ -36,11 +36,12 @@ out.
      - 200.2 x 138.2
 
 One lane comes nearest 46,000 (9,068 over, against 22,996 over for two
-lanes), so ``LANES`` is 1. The lead is not robust to the clock tree: about
-14,000 of the cells after the tree are hold buffers that the trial tree's
-skew of about 250 ps causes (see :doc:`trial_clock_tree`). Without them the
-two values would stand at about 40,000 and 54,000, and one lane would
-still be the nearer.
+lanes), so ``LANES`` is 1. About 14,000 of those cells were hold buffers
+that the first trial tree's skew caused. The next trial tree at one lane
+(cts-l1b in :doc:`trial_clock_tree`) needs 7,137 hold buffers and ends at
+46,320 instances. Two lanes were not run again with that tree; with the
+same script they would stand about 14,000 higher, so one lane stays the
+nearer.
 
 A lane synthesizes to about 13,900 cells against the 11,000 of the plan,
 mostly its 8-flit output ring with byte enables and four registered stages
