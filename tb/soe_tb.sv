@@ -410,11 +410,14 @@ module soe_tb;
   int credit_delay = 4;
   int credit_jitter = 4;
   int credit_rr = 0;
+  int credit_spacing = 0;
+  int credit_next = 0;
   int max_outstanding = 0;
   logic [127:0] pkt_flit [8][PACKET_FLITS];
   int pkt_len [8];
   int pkt_epoch [8];
   int packets_checked = 0;
+  int last_packet_vc = -1;
   int aborts_seen = 0;
   int flits_seen = 0;
   int frame_first_flit [MAX_FRAMES];
@@ -878,6 +881,7 @@ module soe_tb;
     end
     if (epoch == 0 && dec_frame < MAX_FRAMES)
       frame_last_flit[dec_frame] = lcyc;
+    last_packet_vc = vc;
     packets_checked++;
   endtask
 
@@ -982,7 +986,7 @@ module soe_tb;
       spurious_credit = 1'b0;
       returned = 1'b1;
     end
-    if (!adapter_reset) begin
+    if (!adapter_reset && lcyc >= credit_next) begin
       for (int i = 0; i < 8 && !returned; i++) begin
         vc = (credit_rr + i) % 8;
         if (credit_head[vc] != credit_tail[vc] && !credit_hold[vc] && credit_due[vc][credit_head[vc] % 64] <= lcyc) begin
@@ -991,6 +995,7 @@ module soe_tb;
           lk_cr_valid <= #(DRIVE_DELAY) 1'b1;
           lk_cr_vc <= #(DRIVE_DELAY) vc[2:0];
           credit_rr = vc + 1;
+          credit_next = lcyc + credit_spacing;
           returned = 1'b1;
         end
       end
@@ -1453,15 +1458,25 @@ module soe_tb;
     reset_acknowledged_swap();
   endtask
 
-  // both lanes stopped inside a packet, with no credit on either VC at the core reset. each
-  // pair of VCs takes a turn, so that every VC owes one abort flit once.
+  // a starved lane must reach its second packet, so a frame gives every lane at least 16 words
+  function automatic int starve_frame_words();
+    return lanes > 2 ? 16 * lanes : 32;
+  endfunction
+
+  // lanes stopped inside a packet, with no credit on their VC at the core reset. every VC owes
+  // one abort flit once, two VCs on two lanes at a time or, with one lane, one VC at a time.
   task automatic reset_open_packets();
-    config_write(8'h02, 32'd32);
-    frame_words = 32;
+    frame_words = starve_frame_words();
+    config_write(8'h02, frame_words);
     src_mode = 0;
     src_gap = 0;
-    for (int pair = 0; pair < 4; pair++)
-      abort_pair(2 * pair, 2 * pair + 1);
+    if (lanes == 1) begin
+      for (int v = 0; v < 8; v++)
+        abort_single(v, v % 2 == 0);
+    end else begin
+      for (int pair = 0; pair < 4; pair++)
+        abort_pair(2 * pair, 2 * pair + 1);
+    end
     config_write(8'h04, 32'hff);
     vc_allowed = 8'hff;
     check_every_credit();
@@ -1515,6 +1530,59 @@ module soe_tb;
     link_cycles(50);
     if (aborts_seen != aborts_before + 2)
       fail($sformatf("%0d aborts for two open packets", aborts_seen - aborts_before));
+  endtask
+
+  // one lane holds one packet open at a time. its credits return during the reset or only
+  // after the release, and the abort must wait for them.
+  task automatic abort_single(input int vc, input bit during_reset);
+    real start;
+    int aborts_before;
+    credit_delay = 4;
+    credit_jitter = 2;
+    drain(20000.0);
+    vc_allowed = '0;
+    vc_allowed[vc] = 1'b1;
+    config_write(8'h04, {24'h0, vc_allowed});
+    credit_hold[vc] = 1'b1;
+    send_frames(1);
+    start = $realtime;
+    while (!(outstanding[vc] == VC_CREDITS && pkt_len[vc] > 0)) begin
+      link_cycles(1);
+      if ($realtime - start > 5000.0)
+        fail($sformatf("packet on VC %0d never stalled open", vc));
+    end
+    link_cycles(20);
+    aborts_before = aborts_seen;
+    if (during_reset)
+      $display("core reset with a packet of %0d flits open on VC %0d, credits back during the reset", pkt_len[vc], vc);
+    else
+      $display("core reset with a packet of %0d flits open on VC %0d, credits back after the release", pkt_len[vc], vc);
+    core_rst_n = 1'b0;
+
+    if (during_reset) begin
+      #10.0;
+      credit_hold[vc] = 1'b0;
+      #30.0;
+      if (pkt_len[vc] != 0 || aborts_seen != aborts_before + 1)
+        fail($sformatf("%0d aborts during the core reset, expected one on VC %0d", aborts_seen - aborts_before, vc));
+      core_rst_n = 1'b1;
+    end else begin
+      #40.0;
+      core_rst_n = 1'b1;
+      #100.0;
+      if (pkt_len[vc] == 0 || aborts_seen != aborts_before)
+        fail($sformatf("abort on VC %0d sent without a credit", vc));
+      credit_hold[vc] = 1'b0;
+      start = $realtime;
+      while (pkt_len[vc] != 0) begin
+        link_cycles(1);
+        if ($realtime - start > 200.0)
+          fail($sformatf("no abort on VC %0d after its credits returned", vc));
+      end
+    end
+    link_cycles(50);
+    if (aborts_seen != aborts_before + 1)
+      fail($sformatf("%0d aborts for one open packet", aborts_seen - aborts_before));
   endtask
 
   // the domains keep their acknowledgments up through the reset. the requests must not rise
@@ -1913,16 +1981,21 @@ module soe_tb;
 
   // hold every credit of VC v, whose lane must then stop with every credit used at the adapter.
   // alone, the other lanes have no VC and nearly empty records, so that they take many words
-  // before readout stops and the starved lane pushes its last flits back to back.
-  task automatic starve_vc(input int v, input bit others_checked, input bit alone = 1'b0);
+  // before readout stops and the starved lane pushes its last flits back to back. a partner VC
+  // is enabled beside v on the same lane.
+  task automatic starve_vc(input int v, input bit others_checked, input bit alone = 1'b0, input int partner = -1);
     logic [7:0] mask;
     int lane;
     int first_frame;
+    int open_frame;
+    int open_first;
     lane = v % lanes;
     mask = 8'h00;
     for (int l = 0; l < lanes; l++)
       if (l == lane || !alone)
         mask[l == lane ? v : l] = 1'b1;
+    if (partner >= 0)
+      mask[partner] = 1'b1;
     drain(20000.0);
     config_write(8'h04, {24'h0, mask});
     vc_allowed = mask;
@@ -1935,11 +2008,30 @@ module soe_tb;
     // readout feeds the lanes in word order, so a starved lane stops it once its input queue
     // is full. the other lanes must still send their first packet, which readout has fed by
     // then, and nothing of theirs may wait behind the starved VC.
-    for (int n = 0; n < fr_len[first_frame]; n++) begin
-      if (others_checked && n % lanes != lane && n < 8 * lanes && !sb_seen[fr_base[first_frame] + n])
-        fail($sformatf("VC %0d starved: lane %0d word %0d of its first packet held up", v, n % lanes, n));
-      if (n % lanes == lane && sb_seen[fr_base[first_frame] + n] && n >= 8 * lanes)
-        fail($sformatf("VC %0d starved: lane %0d still delivered word %0d", v, lane, n));
+    if (lanes > 1) begin
+      for (int n = 0; n < fr_len[first_frame]; n++) begin
+        if (others_checked && n % lanes != lane && n < 8 * lanes && !sb_seen[fr_base[first_frame] + n])
+          fail($sformatf("VC %0d starved: lane %0d word %0d of its first packet held up", v, n % lanes, n));
+        if (n % lanes == lane && sb_seen[fr_base[first_frame] + n] && n >= 8 * lanes)
+          fail($sformatf("VC %0d starved: lane %0d still delivered word %0d", v, lane, n));
+      end
+    end else begin
+      // the only lane stops inside its second or later packet on v. every word before that
+      // packet is delivered, none after it, and with a partner the packet before it went there.
+      if (pkt_len[v] == 0)
+        fail($sformatf("VC %0d starved with no packet open on it", v));
+      open_frame = pkt_flit[v][0][31:16];
+      open_first = pkt_flit[v][0][39:32];
+      if (open_frame != first_frame || open_first < 8)
+        fail($sformatf("VC %0d starved in frame %0d word %0d, expected frame %0d after its first packet", v, open_frame, open_first, first_frame));
+      for (int n = 0; n < fr_len[first_frame]; n++) begin
+        if (n < open_first && !sb_seen[fr_base[first_frame] + n])
+          fail($sformatf("VC %0d starved: word %0d before the open packet held up", v, n));
+        if (n >= open_first && sb_seen[fr_base[first_frame] + n])
+          fail($sformatf("VC %0d starved: the lane still delivered word %0d", v, n));
+      end
+      if (partner >= 0 && last_packet_vc != partner)
+        fail($sformatf("VC %0d starved: packet before the open one on VC %0d, expected VC %0d", v, last_packet_vc, partner));
     end
     if (outstanding[v] != VC_CREDITS)
       fail($sformatf("VC %0d starved with %0d flits outstanding, expected all %0d credits used", v, outstanding[v], VC_CREDITS));
@@ -1956,8 +2048,8 @@ module soe_tb;
   task automatic check_every_credit();
     int saved_mode;
     saved_mode = src_mode;
-    config_write(8'h02, 32'd32);
-    frame_words = 32;
+    frame_words = starve_frame_words();
+    config_write(8'h02, frame_words);
     src_mode = 0;
     credit_delay = 3;
     credit_jitter = 4;
@@ -1970,15 +2062,29 @@ module soe_tb;
   endtask
 
   task automatic run_credit_starve();
-    config_write(8'h02, 32'd32);
-    frame_words = 32;
+    frame_words = starve_frame_words();
+    config_write(8'h02, frame_words);
     src_mode = 4;
     credit_delay = 3;
     for (int v = 0; v < 8; v++) begin
       starve_vc(v, 1'b1);
-      starve_vc(v, 1'b0, 1'b1);
+      if (lanes == 1)
+        starve_vc(v, 1'b0, 1'b0, (v + 3) % 8);
+      else
+        starve_vc(v, 1'b0, 1'b1);
     end
     drain(20000.0);
+
+    // credits trickle back on one VC per lane, so each lane stops after every flit with its flit
+    // ring full. a record is then placed as soon as one slot frees and sits at every offset.
+    vc_allowed = 8'h00;
+    for (int l = 0; l < lanes; l++)
+      vc_allowed[l] = 1'b1;
+    config_write(8'h04, {24'h0, vc_allowed});
+    credit_spacing = 12;
+    send_frames(4);
+    drain(40000.0);
+    credit_spacing = 0;
     config_write(8'h04, 32'hff);
     vc_allowed = 8'hff;
   endtask
