@@ -47,7 +47,7 @@ credits, and the figure is 100.
      - 100
    * - mutants caught (general, control)
      - 26 of 30, 20 of 20 (4 survivors)
-     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20 at two lanes and again at one
 
 The four survivors of the first mutants run got better tests: every VC
 starved in turn, records of 32 to 36 bytes at every flit offset, abort flits
@@ -55,6 +55,17 @@ on all four VC pairs, and 32 core resets in REDUCED with one short
 ``clk_core`` phase allowed per reset, which the specification permits. The
 rate-switch run sweeps the ``clk_sel`` return in 10 ps steps over 4 ns at
 four PLL phase offsets (3,208 returns).
+
+With ``LANES`` set to 1, the abort case of ``reset_core`` assumed two lanes
+with interleaved open packets. At one lane it now runs on each of the eight
+VCs, the starvation check expects the lane to stop behind its starved VC,
+and a partner VC checks the round-robin choice. The first mutants run at
+one lane left one survivor (``rtl/soe_lane.v:255``, bit 0 of
+``slots_ahead`` inverted in the room check), which overwrites an unread flit
+only when the lane's output stops right after a four-slot record; slow
+credit returns now stop the lane that way, and the second run caught 30 of
+30 and 20 of 20. At ``LANES`` of 3 and 4 ``reset_core`` still fails (its
+two-lane abort case leaves the other lanes without a VC).
 
 Not run yet: the bench on the routed netlist, coverage, and the four-state
 Icarus simulation.

@@ -7,6 +7,7 @@ MURPHI_LOGS := $(MURPHI_MODELS:%=$(MURPHI_BUILD)/%.log)
 model: $(MURPHI_LOGS)
 
 $(MURPHI_MODELS:%=$(MURPHI_BUILD)/%.c): $(MURPHI_BUILD)/%.c: $(MURPHI_SOURCE)/%.m
+	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	mkdir -p $(MURPHI_BUILD)
 	rumur --threads 2 --output $@ $<
 
