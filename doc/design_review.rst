@@ -96,10 +96,9 @@ the flow that is not named has not been run yet.
        in 10 ps steps over 4 ns at several PLL phase offsets, on RTL and on
        the routed netlist. Every phase must be at least 470 ps and the two
        enables never high together.
-     - ``rate_switch`` passes on the RTL with the select returned at 8
-       offsets from 0.3 to 6.6 ns in each direction at two ``pll_lo``
-       phases, shortest phase 0.472 ns. The 10 ps sweep and the routed
-       netlist not run yet.
+     - ``rate_switch`` passes on the RTL with the select return swept in
+       10 ps steps over 4 ns at four PLL phase offsets (3,208 returns). The
+       routed netlist not run yet.
    * - R6
      - medium
      - An ICG followed by an OR2 delays the falling edge by 4 to 10 ps more
@@ -111,7 +110,10 @@ the flow that is not named has not been run yet.
        on the mux output.
      - Sign-off timing, pulse-width item at the mux output at SS, TT and FF
        in FULL and REDUCED.
-     - not run yet
+     - Not met on the trial tree: the project's clock script reads 456 ps
+       high and 459 ps low at the mux output at SS in FULL, with the 5%
+       derates and no common-path credit. Sign-off's own check not run
+       yet (no routed layout).
    * - R7
      - high
      - From a root at the southwest corner, the port driver, the mux chain
@@ -129,7 +131,9 @@ the flow that is not named has not been run yet.
        skew of ``clk_core`` at SS and FF in FULL and REDUCED measured by
        the project's clock insertion script, and again on the routed
        database.
-     - not run yet
+     - Not met on the trial tree: 240 to 435 ps at SS and 195 ps of skew
+       (165 to 303 ps and 138 ps at FF). No root buffer beside the test
+       mux and no trunk yet. Routed database not run yet.
    * - R8
      - medium
      - A separate address register made the force latency 6 cycles at the
@@ -151,7 +155,10 @@ the flow that is not named has not been run yet.
        placement with a trial clock tree and hold repair.
      - Trial placement (runs/), instance count and utilization against
        46,000 and 54%.
-     - not run yet
+     - The trial at one lane: 46,320 instances after the tree and hold
+       repair (7,137 hold buffers), 53.8% at floorplan and 58.5% placed.
+       Two lanes counted 68,996 with the first trial tree, so ``LANES``
+       is 1.
    * - C1
      - high
      - ``clk_core`` is made inside the block, and no port gave it to the
