@@ -31,11 +31,13 @@ ci:
 ci-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
 
-ci-early: build/soe/3_1_global_place.odb
-	$(SIGNOFF) run $(CONFIG) --early build/soe/3_1_global_place.odb --out build/signoff/soe.early
+# Both read the legalized placement: global placement alone still leaves a
+# few cells over the keep-out's blockage.
+ci-early: build/soe/3_place.odb
+	$(SIGNOFF) run $(CONFIG) --early build/soe/3_place.odb --out build/signoff/soe.early
 
-ci-floorplan: build/soe/3_1_global_place.odb
-	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_ODB=build/soe/3_1_global_place.odb
+ci-floorplan: build/soe/3_place.odb
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_ODB=build/soe/3_place.odb
 
 signoff:
 	$(SIGNOFF) run $(CONFIG)
