@@ -29,7 +29,7 @@ ci:
 	[ $$failed -eq 0 ]
 
 ci-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage
 
 # Both read the legalized placement: global placement alone still leaves a
 # few cells over the keep-out's blockage.

@@ -67,5 +67,8 @@ credit returns now stop the lane that way, and the second run caught 30 of
 30 and 20 of 20. At ``LANES`` of 3 and 4 ``reset_core`` still fails (its
 two-lane abort case leaves the other lanes without a VC).
 
-Not run yet: the bench on the routed netlist, coverage, and the four-state
-Icarus simulation.
+Sign-off's coverage check on the twelve runs at one lane reads 99.4% of
+lines and 98.4% of branches, with no exclusion.
+
+Not run yet: the bench on the synthesized and routed netlists (gatesim) and
+the four-state Icarus simulation.
