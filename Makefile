@@ -6,6 +6,7 @@ CONFIG := signoff/soe.toml
 all: cts
 
 -include flow/flow.mk
+-include flow/route.mk
 -include model/murphi/murphi.mk
 -include scripts/checks.mk
 

@@ -100,6 +100,17 @@ given separately.
      - 46,320 + 4,428 taps
      - 
      - :doc:`trial_clock_tree`
+   * - route-l1
+     - 1
+     - detailed route, iteration 1, stopped
+     - 
+     - 
+     - 
+     - 0 after global route
+     - 3,581 markers
+     - 
+     - 
+     - :doc:`route_first_pass`
 
 The bench, mutant and model-checking runs are recorded in
 :doc:`bench_bringup` and :doc:`protocol_models`.
