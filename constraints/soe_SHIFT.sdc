@@ -26,6 +26,11 @@ create_generated_clock -name clk_core_out -source $core_root -master_clock clk_c
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds the resets released while it shifts. With scan_mode high they
+# bypass their synchronizers, so a reset pin would otherwise reach lk_rx_ready
+# through logic alone.
+set_case_analysis 1 [get_ports {core_rst_n link_rst_n ring_rst_n}]
+
 source constraints/soe_common.sdc
 
 # Chains 0 to 5 run on the core root, chain 6 on the link root and chain 7 on the ring root.

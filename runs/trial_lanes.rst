@@ -54,6 +54,13 @@ Placed setup slack at SS in FULL, with ideal clocks, scan flops, clock gates,
 5% OCV and the specification's uncertainty, is +107.7 ps at one lane and
 +116.9 ps at two, inside the bar of -47 ps (5% of the period).
 
-Not checked here: REDUCED and SHIFT timing after placement (the early
-sign-off run times every mode with ideal clocks), routing, and any count
-after a clock tree that meets its budget.
+The other modes were timed on the same placed database at SS with ideal
+clocks: REDUCED +244.3 ps and SHIFT +244.3 ps (both limited by the 0.3 ns
+bound from ``st_ack``), FULL +106.4 ps, all with no negative TNS. SHIFT
+first read -3,489 ps, from ``core_rst_n`` through the reset bypass to
+``lk_rx_ready`` against the 4 ns output budget; the SHIFT constraints now
+hold the resets released by case analysis, as the tester does while it
+shifts. Hold was not repaired at this stage (-7 ps with ideal clocks).
+
+Not checked here: routing, and any count after a clock tree that meets its
+budget.
