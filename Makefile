@@ -50,11 +50,13 @@ ci-floorplan: build/soe/3_place.odb
 FINAL_ODB = $(FLOW_OUT)/6_final.odb
 # sign-off's own extraction, one SPEF for each corner
 FINAL_SPEF = build/signoff/soe/parasitics/CORNER.spef
+# SIGNOFF_ARGS passes options such as --record to the sign-off run.
+SIGNOFF_ARGS ?=
 OWN_CHECKS = check-floorplan check-util check-slvt check-clocks sim-scan sim-xprop sim-rate-switch sim-rate-switch-timed
 
 signoff: final views report
 	@passed=0; failed=0; \
-	if $(SIGNOFF) run $(CONFIG); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "sign-off run failed"; fi; \
+	if $(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "sign-off run failed"; fi; \
 	for step in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$step FLOORPLAN_ODB=$(FINAL_ODB) SCAN_STAGE=stitched UTIL_ODB=$(FINAL_ODB) \
 	    FLOORPLAN_REPORT=$(FLOW_OUT)/reports/2_floorplan.rpt SLVT_ODB=$(FINAL_ODB) CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(FINAL_SPEF) NETLIST=$(FLOW_OUT)/6_final.v TIMED_ODB=$(FINAL_ODB); \

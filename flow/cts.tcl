@@ -392,7 +392,8 @@ proc step {inst sizes offset} {
 set leaf_taps [lmap inst $leaf_drivers { upstream $inst clk_core_tap_* }]
 set leaf_hubs [lmap inst $leaf_drivers { upstream $inst clk_core_hub_* }]
 set leaf_regions [lmap inst $leaf_drivers { upstream $inst clk_core_region_* }]
-for {set pass 0} {$pass < 7} {incr pass} {
+proc balance_pass {pass} {
+  global leaf_drivers leaf_regions leaf_hubs leaf_taps tap_sizes leaf_sizes slew_limit target arrivals
   estimate_parasitics -global_routing
   set arrivals [lmap inst $leaf_drivers { leaf_arrival $inst }]
   set sorted [lsort -real $arrivals]
@@ -426,6 +427,44 @@ for {set pass 0} {$pass < 7} {incr pass} {
   }
   puts [format "balance pass %d: leaf drivers %.1f to %.1f ps, target %.1f ps, %d resized" \
     $pass [lindex $sorted 0] [lindex $sorted end] $target $resized]
+}
+for {set pass 0} {$pass < 7} {incr pass} {
+  balance_pass $pass
+}
+
+# pads
+# The passes leave some leaf drivers early at their smallest size, with nothing upstream to
+# slow them without slowing their neighbours: on route-l1d the leaf drivers spread from 295.9 to
+# 343.8 ps after the last pass, and the early end was a clock gate of four registers in the west
+# strip at ICGx1. A leaf driver more than 10 ps early at its smallest size gets an SLVT buffer in
+# front of its clock input, and three more passes follow.
+estimate_parasitics -global_routing
+set arrivals [lmap inst $leaf_drivers { leaf_arrival $inst }]
+set target [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
+global_route -start_incremental
+set pads 0
+foreach inst $leaf_drivers arrival $arrivals {
+  set sizes [dict get $leaf_sizes [string range [[$inst getMaster] getName] 0 2]]
+  if {$arrival >= $target - 10.0 || [lsearch $sizes [[$inst getMaster] getName]] != 0} continue
+  set input [clock_input $inst]
+  set net [$input getNet]
+  set pad [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_SL] [$inst getName]_pad]
+  set pad_net [odb::dbNet_create $block [$inst getName]_pad_clock]
+  [$pad findITerm A] connect $net
+  [$pad findITerm Y] connect $pad_net
+  $input disconnect
+  $input connect $pad_net
+  $pad setLocation {*}[$inst getLocation]
+  $pad setPlacementStatus PLACED
+  puts [format "%s padded, %.1f ps against a target of %.1f ps" [$inst getName] $arrival $target]
+  incr pads
+}
+detailed_placement
+global_connect
+global_route -end_incremental
+puts "$pads leaf drivers padded"
+for {} {$pass < 10} {incr pass} {
+  balance_pass $pass
 }
 
 # slew repair

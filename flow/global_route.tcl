@@ -16,6 +16,54 @@ if {[info exists ::env(GRT_STEP)]} {
   set_global_routing_layer_adjustment M2-M7 0.25
   set report [open $out/reports/5_1_grt.rpt a]
 
+  # input port paths of clk_core
+  # Input delays count from the register nearest the mean clock arrival. On route-l1d the flow's
+  # extraction clocked clk_core's reference register 9 ps later at FF than sign-off's, so every
+  # input port path timed against clk_core read 9 ps more hold slack in the flow than in
+  # sign-off, and one scan input missed by 1.9 ps there. The ports timed against clk_core (pi_,
+  # fb_ and the scan inputs of chains 0 to 5) are therefore given 25 ps of hold slack at FF
+  # instead of 10: an endpoint under that gets a buffer in front of its pin, up to three rounds.
+  # Only endpoints with over 250 ps of setup slack at FF are padded, so that no port budget is
+  # spent. The link and ring ports count from their own trees and keep the common margin.
+  proc port_hold {} {
+    set ends {}
+    set ports [get_ports -filter "direction == input" {pi_* fb_* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+    foreach port $ports {
+      foreach pin [get_fanout -from $port -endpoints_only -flat] {
+        if {![$pin is_top_level_port]} {
+          dict set ends [get_full_name $pin] 1
+        }
+      }
+    }
+    set padded 0
+    for {set round 0} {$round < 3} {incr round} {
+      set pins {}
+      foreach name [dict keys $ends] {
+        set pin [get_pins $name]
+        set slack [get_property $pin slack_min]
+        if {$slack eq "" || $slack >= 25.0 || [get_property $pin slack_max] < 250.0} continue
+        lappend pins $pin
+      }
+      if {$pins eq ""} break
+      foreach pin $pins {
+        set name port_hold_${::mode}_$padded
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name [get_nets -of_objects $pin]] \
+          -load_pins [list $pin] -buffer_name $name -net_name ${name}_net
+        incr padded
+      }
+    }
+    set worst ""
+    foreach name [dict keys $ends] {
+      set slack [get_property [get_pins $name] slack_min]
+      if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+    puts [format "clk_core input port paths: %d endpoints, %d buffers added, worst hold slack %s ps at FF" \
+      [dict size $ends] $padded $worst]
+    return $padded
+  }
+
   # repair
   # A repair session routes the whole design again, so that the incremental route after the
   # repair sees every other net. The slack query answers in seconds.
@@ -34,6 +82,7 @@ if {[info exists ::env(GRT_STEP)]} {
     # within 15 ps of the limit. The few endpoints left over are taken by the ECO.
     if {$step eq "hold"} {
       repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+      puts $report "hold $mode at $corner: [port_hold] buffers on input port paths"
     }
     detailed_placement
     global_connect

@@ -81,6 +81,17 @@ foreach inst [$block getInsts] {
 }
 puts "clock mux: $moved cells moved to ([ord::dbu_to_microns $root_x], [ord::dbu_to_microns $root_y])"
 
+# duty at the mux output
+# The high phase at the mux output, timed without derate on sign-off's parasitics of route-l1d
+# with the ports' driving cell, was 468.75, 469.44 and 469.33 ps at SS, TT and FF with the
+# NAND2x2 of the RTL: the PLL gate buffer stretched the high phase by up to 1.9 ps and the
+# NAND2x2 took back up to 4.8, more than the inverter before it returns. Of the 45 sizings of
+# branch gate, inverter and NAND2 timed there, a NAND2xp5 with the gate and inverter of the RTL
+# came nearest 471.7 ps at every corner: 471.41, 471.62 and 471.28 ps, with 16.6 ps of slew at
+# SS. Repair leaves the clock mux's cells alone: their nets are clock nets with slews far under
+# the limits.
+[$block findInst u_clk_mux.u_nand] swapMaster [[ord::get_db] findMaster NAND2xp5_ASAP7_75t_SL]
+
 # The link and ring test muxes go beside their own clock pins, on the east and north edges.
 foreach {name port} {u_clk_mux.u_test_mux_link clk_link u_clk_mux.u_test_mux_ring clk_ring} {
   set box [[$block findBTerm $port] getBBox]
