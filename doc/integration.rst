@@ -13,7 +13,7 @@ registers and the rules behind them are given in the interface description
 specification).
 
 Every layout figure in this manual comes from the layout of record,
-route-l1d (run record "Fourth routed layout (route-l1d)"). Figures
+route-l1e (run record "Fifth routed layout (route-l1e)"). Figures
 described as measured were printed by the project's port-latency script on
 that run's routed database and SPEF, as given in Refreshing the figures.
 The block is not signed off (see Known limits).
@@ -27,7 +27,7 @@ routing track. The span below runs from the centre of the first pin of a
 group to the centre of its last, measured along the edge from the
 southwest corner of the die.
 
-.. list-table:: Pins by edge, measured on route-l1d
+.. list-table:: Pins by edge, measured on route-l1e
    :header-rows: 1
 
    * - ports
@@ -88,7 +88,7 @@ Within a group the pins are evenly spaced, and every bus has bit 0 at the
 start of the span (the south end of a vertical edge, the west end of the
 north edge). The clock, reset and test pins are placed as follows.
 
-.. list-table:: Clock, reset and test pins, measured on route-l1d
+.. list-table:: Clock, reset and test pins, measured on route-l1e
    :header-rows: 1
 
    * - pin
@@ -162,7 +162,7 @@ PLL inputs and the keep-out
 
 The PLL keep-out is the square from x 0 to 30 um and y 0 to 30 um at the
 southwest corner of the die. It has no rows, and a hard placement blockage
-and routing obstructions on M1 to M6 cover it. On route-l1d the project's
+and routing obstructions on M1 to M6 cover it. On route-l1e the project's
 floorplan check finds no instance inside, and no supply or signal shape
 below M7 lies in it. Above M6 it is crossed by the M7, M8 and M9 straps of
 the supply grid with their vias and by the two PLL wires on M7, which are
@@ -171,7 +171,7 @@ the only signal nets over the keep-out.
 ``pll_hi`` and ``pll_lo`` are M7 pins on the south edge, within the
 keep-out's width. The chip brings both PLL outputs to them on M7. Inside
 the block each wire runs north on M7 over the whole keep-out (29.952 um of
-M7 inside it on route-l1d) to its input buffer just north of the
+M7 inside it on route-l1e) to its input buffer just north of the
 keep-out, beside the glitch-free mux, the ``clk_core`` test mux and the
 root buffer. ``clk_sel`` and ``clk_core_out`` are the lowest pins of the
 west edge, just above the keep-out and next to that root.
@@ -234,16 +234,16 @@ and ``clk_sel`` can finish a switch one edge apart from this one and lose
 or repeat a word. In SHIFT the pin carries ``scan_clk``.
 
 The latency below is measured from the edge at the PLL pin (``scan_clk``
-in SHIFT) to the ``clk_core_out`` pin with the SPEF of route-l1d and
+in SHIFT) to the ``clk_core_out`` pin with the SPEF of route-l1e and
 5 fF on the pin, as the block's SDC sets. A larger load in the chip makes
 it longer. The nominal edges are timed without derate, and the early and
 late figures carry the block's 5% derate as sign-off applies it. The SDC
 also puts a ``BUFx4_ASAP7_75t_R`` driver on every input, which is included
-here. Without it both edges reach the pin about 17 ps earlier at SS in
-FULL (266.1 ps rising, 279.3 ps falling), which is what the Liberty views
+here. Without it both edges reach the pin about 15 ps earlier at SS in
+FULL (259.35 ps rising, 277.10 ps falling), which is what the Liberty views
 give, because they are written without port drivers.
 
-.. list-table:: ``clk_core_out`` latency from the PLL pin, measured on route-l1d (ps)
+.. list-table:: ``clk_core_out`` latency from the PLL pin, measured on route-l1e (ps)
    :header-rows: 1
 
    * - mode
@@ -254,58 +254,58 @@ give, because they are written without port drivers.
      - falling, early to late
    * - FULL
      - SS
-     - 283.5
-     - 296.0
-     - 252.5 to 297.7
-     - 261.5 to 310.8
+     - 274.6
+     - 291.9
+     - 245.3 to 288.4
+     - 258.4 to 306.5
    * - FULL
      - TT
-     - 215.1
-     - 222.2
-     - 192.6 to 225.8
-     - 196.9 to 233.4
+     - 209.7
+     - 220.6
+     - 188.5 to 220.2
+     - 195.9 to 231.7
    * - FULL
-     - FF
-     - 177.7
-     - 181.8
-     - 159.6 to 186.6
-     - 161.2 to 190.9
-   * - REDUCED
-     - SS
-     - 277.5
-     - 292.7
-     - 245.5 to 291.3
-     - 257.0 to 307.4
-   * - REDUCED
-     - TT
-     - 210.8
-     - 220.0
-     - 187.6 to 221.3
-     - 193.7 to 231.0
-   * - REDUCED
      - FF
      - 174.5
-     - 180.3
-     - 155.7 to 183.2
-     - 158.8 to 189.3
+     - 181.7
+     - 157.3 to 183.2
+     - 161.5 to 190.8
+   * - REDUCED
+     - SS
+     - 273.5
+     - 292.1
+     - 243.9 to 287.2
+     - 258.1 to 306.7
+   * - REDUCED
+     - TT
+     - 208.9
+     - 220.7
+     - 187.4 to 219.3
+     - 195.5 to 231.8
+   * - REDUCED
+     - FF
+     - 173.8
+     - 181.9
+     - 156.4 to 182.5
+     - 161.3 to 191.0
    * - SHIFT
      - SS
-     - 405.1
-     - 429.9
-     - 367.0 to 425.3
-     - 385.5 to 451.4
+     - 411.5
+     - 436.7
+     - 372.9 to 432.0
+     - 391.9 to 458.6
    * - SHIFT
      - TT
-     - 307.6
-     - 327.7
-     - 279.9 to 323.0
-     - 294.3 to 344.1
+     - 313.5
+     - 334.3
+     - 285.5 to 329.2
+     - 300.5 to 351.0
    * - SHIFT
      - FF
-     - 252.0
-     - 269.0
-     - 230.0 to 264.6
-     - 241.4 to 282.4
+     - 257.6
+     - 275.2
+     - 235.3 to 270.5
+     - 247.2 to 289.0
 
 The falling edge reaches the pin later than the rising edge. The
 difference builds up along the buffers of the tree, each of which passes a
@@ -315,7 +315,7 @@ to at least 470 ps (Dunakeszi-SOE specification, Clock mux duty). The high
 phase at the pin is half the period plus the difference of the two nominal
 edges, and the low phase is half the period less it.
 
-.. list-table:: ``clk_core_out`` phases at the pin, nominal, measured on route-l1d (ps)
+.. list-table:: ``clk_core_out`` phases at the pin, nominal, measured on route-l1e (ps)
    :header-rows: 1
 
    * - mode
@@ -323,17 +323,17 @@ edges, and the low phase is half the period less it.
      - TT high / low
      - FF high / low
    * - FULL
-     - 484.2 / 459.2
-     - 478.8 / 464.6
-     - 475.8 / 467.6
+     - 489.0 / 454.4
+     - 482.6 / 460.8
+     - 478.9 / 464.5
    * - REDUCED
-     - 640.2 / 609.8
-     - 634.2 / 615.8
-     - 630.8 / 619.2
+     - 643.6 / 606.4
+     - 636.8 / 613.2
+     - 633.1 / 616.9
 
 A neighbour that uses only the rising edge of ``clk_core_out`` is not
 affected. A neighbour that also uses the falling edge must allow for a low
-phase of 459.2 ps at SS in FULL.
+phase of 454.4 ps at SS in FULL.
 
 Port budgets
 ------------
@@ -395,7 +395,7 @@ own part of them (0.94 ns, and 0.30 ns from ``st_ack`` to its first
 synchronizer stage), and so it does for the chain ports in FULL and
 REDUCED.
 
-.. list-table:: Mean register arrival from the clock pin, measured on route-l1d (ps)
+.. list-table:: Mean register arrival from the clock pin, measured on route-l1e (ps)
    :header-rows: 1
 
    * - mode
@@ -405,49 +405,49 @@ REDUCED.
      - ``clk_ring``
    * - FULL
      - SS
-     - 287.6
-     - 165.7
-     - 114.0
+     - 284.0
+     - 166.3
+     - 113.5
    * - FULL
      - TT
-     - 223.4
-     - 126.3
-     - 87.5
+     - 222.9
+     - 126.7
+     - 87.0
    * - FULL
      - FF
-     - 188.9
-     - 105.0
-     - 73.4
+     - 190.4
+     - 105.4
+     - 72.9
    * - REDUCED
      - SS
-     - 280.9
-     - 165.7
-     - 114.0
+     - 282.7
+     - 166.3
+     - 113.5
    * - REDUCED
      - TT
-     - 218.6
-     - 126.3
-     - 87.5
+     - 221.9
+     - 126.7
+     - 87.0
    * - REDUCED
      - FF
-     - 185.2
-     - 105.0
-     - 73.4
+     - 189.6
+     - 105.4
+     - 72.9
    * - SHIFT
      - SS
-     - 408.6
-     - 296.0
-     - 211.5
+     - 419.6
+     - 301.4
+     - 215.4
    * - SHIFT
      - TT
-     - 315.6
-     - 221.7
-     - 159.4
+     - 325.9
+     - 226.3
+     - 162.7
    * - SHIFT
      - FF
-     - 263.1
-     - 179.7
-     - 130.0
+     - 273.1
+     - 183.8
+     - 132.8
 
 The mean is taken as sign-off takes it, midway between the early and the
 late arrival at each register, with the 5% derate and the SDC's input
@@ -482,10 +482,10 @@ For the neighbours on ``pi_`` and ``fb_``, ``s`` is the offset of
 in the same way as the mean (midway between early and late), is given
 below. A late neighbour clock takes from the input budget and from the
 hold margin of the outputs, because the block's outputs are only held
-until the mean arrival. On route-l1d the pin leads the mean, so ``s`` is
+until the mean arrival. On route-l1e the pin leads the mean, so ``s`` is
 negative until the chip's clock delay to the neighbour exceeds that lead.
 
-.. list-table:: ``clk_core_out`` offset from the mean ``clk_core`` arrival, measured on route-l1d (ps)
+.. list-table:: ``clk_core_out`` offset from the mean ``clk_core`` arrival, measured on route-l1e (ps)
    :header-rows: 1
 
    * - mode
@@ -493,17 +493,17 @@ negative until the chip's clock delay to the neighbour exceeds that lead.
      - TT
      - FF
    * - FULL
-     - −12.5
-     - −14.2
-     - −15.8
+     - −17.1
+     - −18.6
+     - −20.2
    * - REDUCED
-     - −12.5
-     - −14.2
-     - −15.8
+     - −17.1
+     - −18.5
+     - −20.2
    * - SHIFT
-     - −12.5
-     - −14.2
-     - −15.8
+     - −17.2
+     - −18.5
+     - −20.2
 
 For the link adapter and the register ring, which supply ``clk_link`` and
 ``clk_ring`` themselves, ``s`` is the arrival at their own port registers
@@ -652,7 +652,7 @@ the minimum spacing, VSS 1.3 um below the row and VDD 1.3 um above it, so
 the current of a contact crosses at most 1.3 um of M9 to reach M8 of its
 own rail.
 
-.. list-table:: M9 straps, measured on route-l1d
+.. list-table:: M9 straps, measured on route-l1e
    :header-rows: 1
 
    * - rail
@@ -672,10 +672,10 @@ own rail.
 The block's share of the static IR drop is at most 3% on each rail, at the
 power of the workload run with the SRAM allowances of the specification
 (Dunakeszi-SOE specification, Cell mix and IR drop). The sign-off run of
-route-l1d took the drop under the feed above, with ideal supplies at the
+route-l1e took the drop under the feed above, with ideal supplies at the
 27 VDD and 30 VSS contacts, at 70.5 mW at TT.
 
-.. list-table:: Static IR drop under the feed above, sign-off of route-l1d
+.. list-table:: Static IR drop under the feed above, sign-off of route-l1e
    :header-rows: 1
 
    * - rail
@@ -688,7 +688,7 @@ route-l1d took the drop under the feed above, with ideal supplies at the
      - 199.15, 91.53 (a ``clk_link`` tree buffer)
    * - VSS
      - 3%
-     - 0.83% (5.83 mV)
+     - 0.83% (5.84 mV)
      - 75.08, 21.36 (a force store SRAM)
 
 Scan and test modes
@@ -721,7 +721,7 @@ also the test enable of every clock gate. With ``scan_en`` low every scan
 flip-flop takes its D input and every clock gate follows its enable. No
 mode of the SDC times capture.
 
-.. list-table:: Scan chains on route-l1d
+.. list-table:: Scan chains on route-l1e
    :header-rows: 1
 
    * - chain
@@ -747,7 +747,7 @@ clock of its own generated from ``scan_clk``, and the chain's ports are
 timed against it with 4 ns of external delay each way (10 ns period,
 300 ps setup and 8 ps hold uncertainty). ``pll_hi`` and ``pll_lo`` keep running
 and clock only the mux. The chain lengths come from the scan-shift
-simulation of route-l1d, which shifted four patterns through every chain.
+simulation of route-l1e, which shifted four patterns through every chain.
 
 Hand-off views
 --------------
@@ -771,9 +771,9 @@ arc from the clock pin of the mode (``pll_hi`` in FULL, ``pll_lo`` in
 REDUCED, ``scan_clk`` in SHIFT), whose rise and fall tables give the two
 edges of that clock. ``make views`` times every port arc of every view
 against flat timing of the block at its corner and fails if one differs
-by more than 3 ps. On route-l1d the 402 arcs of the nine views are within
-1.64 ps, the largest difference being the rising ``clk_core_out`` arc at
-SS in FULL.
+by more than 3 ps. On route-l1e the 402 arcs of the nine views are within
+1.62 ps, the largest difference being the rising ``clk_core_out`` arc at
+SS in each mode.
 
 When the block is timed flat from its netlist and SPEF, the SDC of each
 mode carries the derates, 0.95 early and 1.05 late on cell and net delays
@@ -804,7 +804,7 @@ matter for integration are these.
   where the specification asks for 50 ps. Hold repair covers their pins,
   and sign-off passes them.
 - The low phase of ``clk_core_out`` at the pin is shorter than that of the
-  mux output by the tree's duty distortion, down to 459.2 ps at SS in FULL
+  mux output by the tree's duty distortion, down to 454.4 ps at SS in FULL
   (see The core clock for the neighbours).
 
 Refreshing the figures
@@ -813,7 +813,7 @@ Refreshing the figures
 Every figure marked as measured is printed by ``scripts/port_latency.tcl``
 from a routed database and its SPEF, from the repository root::
 
-    ODB=build/r2/6_final.odb SPEF=build/r2/views/soe.spef RUN=route-l1d \
+    ODB=build/soe/6_final.odb SPEF=build/soe/views/soe.spef RUN=route-l1e \
       openroad -no_splash -no_init -threads 2 -exit scripts/port_latency.tcl
 
 ``RUN`` names the run in the output. ``MODES`` (FULL, REDUCED and SHIFT by

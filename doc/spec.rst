@@ -793,6 +793,16 @@ ICG followed by an OR2 delays the falling edge by 4 to 10 ps more than the
 rising edge, which would give a 462 to 468 ps low phase. The gated clocks are
 combined by matched SLVT inverters and a NAND2 to avoid that.
 
+The sizes of the branch gate, the inverter and the NAND2 decide the duty
+error. Timed without derate on the parasitics of a routed layout (route-l1d),
+with the ports' driving cell, the NAND2x2 of the RTL gave high phases of
+468.75, 469.44 and 469.33 ps at SS, TT and FF, under the bound, since its
+falling output edge is faster than its rising one by more than the
+inverter returns. Of 45 sizings of gate, inverter and NAND2 timed there,
+the smallest NAND2 (NAND2xp5) with the RTL's ICGx1 and INVx2 came nearest
+471.7 ps at every corner (471.41, 471.62 and 471.28 ps, output slew 16.6 ps
+at SS), so the placement stage swaps the NAND2 to that size.
+
 Swap latency
 ~~~~~~~~~~~~
 
