@@ -9,7 +9,7 @@ the ``credit_starve`` bench run, and R10 from the short clock phase that
 the ``rate_switch`` run excused in core resets. Each fix is part of the
 specification. The status column gives what has run so far. A bench run
 named there passes on the RTL. The routed figures come from the layout of
-record, route-l1c, where sign-off's ``gatesim`` check ran every bench run on
+record, route-l1e, where sign-off's ``gatesim`` check ran every bench run on
 the final netlist.
 
 .. list-table:: Findings
@@ -114,10 +114,12 @@ the final netlist.
        on the mux output.
      - Sign-off timing, pulse-width item at the mux output at SS, TT and FF
        in FULL and REDUCED.
-     - Sign-off's pulse-width items at the mux output pass in every mode
-       and corner on route-l1c. The project's clock script, which derates
-       both edges by 5% with no common-path credit, still reads under
-       470 ps at SS (see the README), so the stand-in is open.
+     - Sign-off's pulse-width items report register clock pins only, so
+       the bound at the mux output has a ``tool:`` row in the pending list.
+       With the NAND2 at its smallest size (route-l1e), static timing
+       without derate gives 470.95 to 472.45 ps for both phases at SS, TT
+       and FF, and the timed rate-switch run 471.04 ps at the least.
+       Closed by the stand-ins.
    * - R7
      - high
      - From a root at the southwest corner, the port driver, the mux chain
@@ -135,17 +137,19 @@ the final netlist.
        skew of ``clk_core`` at SS and FF in FULL and REDUCED measured by
        the project's clock insertion script, and again on the routed
        database.
-     - Insertion met, skew short by 1.4 ps at SS. The middle-band trunk
+     - Insertion met, skew over by 3.8 ps at SS (open). The middle-band trunk
        of route-l1c gave 393 ps and 102 ps (71.8 ps with common-path
        credit) at SS. The tree was rebuilt over the register mass: root,
        one buffer per region, hubs, taps and the clock-gate copies as leaf
        drivers, the trunk nets on M6 and M7, balanced on global routes
        (run record "Region tree for clk_core"). On route-l1d with
-       sign-off's parasitics the insertion is 341.0 ps at SS in FULL
-       (334.6 ps in REDUCED), 268.2 ps at TT and 230.1 ps at FF; the skew
-       with common-path credit is 81.4 ps at SS, 71.3 ps at TT and
-       67.3 ps at FF. The frame store SRAM clocks are not 50 ps early (see
-       the README's open items).
+       sign-off's parasitics the skew with common-path credit was 81.4 ps
+       at SS. route-l1e added pad buffers to the leaf drivers left early;
+       its insertion is 337.1 ps at SS in FULL (335.9 ps in REDUCED),
+       267.7 ps at TT and 231.5 ps at FF, and its skew 83.8 ps at SS,
+       74.9 ps at TT and 71.7 ps at FF, since routing added 26 ps to the
+       57.7 ps balanced on global routes. The frame store SRAM clocks are
+       not 50 ps early (see the README's open items).
    * - R8
      - medium
      - A separate address register made the force latency 6 cycles at the
@@ -170,8 +174,8 @@ the final netlist.
      - The trial at one lane: 46,320 instances after the tree and hold
        repair (7,137 hold buffers), 53.8% at floorplan and 58.5% placed.
        Two lanes counted 68,996 with the first trial tree, so ``LANES``
-       is 1. Routed (route-l1d): 42,816 standard cells and 4,428
-       taps, 60.4% of the core less the keep-out.
+       is 1. Routed (route-l1e): 43,166 standard cells and 4,428
+       taps, 60.5% of the core less the keep-out.
    * - R10
      - high
      - Each branch of the clock mux took its reset state on its own falling

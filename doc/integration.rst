@@ -16,7 +16,8 @@ Every layout figure in this manual comes from the layout of record,
 route-l1e (run record "Fifth routed layout (route-l1e)"). Figures
 described as measured were printed by the project's port-latency script on
 that run's routed database and SPEF, as given in Refreshing the figures.
-The block is not signed off (see Known limits).
+The sign-off command passes the block in every mode, and the items that it
+does not judge are listed in Known limits.
 
 Pins
 ----
@@ -782,27 +783,29 @@ and 0.90 and 1.10 on the SRAM macros, which have a typical view only.
 Known limits
 ------------
 
-The block is not signed off. The sign-off verdict of route-l1d is SIGNOFF
-OPEN, with slack as the one open check, and the complete list of open items
-is kept in the project overview (Dunakeszi-SOE, Status), with each
-sign-off miss and its cause in the sign-off's pending list. The items that
-matter for integration are these.
+The sign-off verdict of route-l1e is SIGNOFF PASS in FULL, REDUCED and
+SHIFT. The complete list of open items is kept in the project overview
+(Dunakeszi-SOE, Status), with each one and its cause in the sign-off's
+pending list. The items that matter for integration are these.
 
-- Hold in SHIFT misses on one path, from ``scan_in[0]`` through its input
-  buffer to the first flip-flop of chain 0
-  (``u_force_bus.transport_mask[56]_reg/SI``), by 1.9 ps at FF in the
-  sign-off run of route-l1d. It passes at TT and SS. Until it is fixed,
-  the hold condition of that port at FF is neighbour clock-to-output +
-  wire ≥ 1.9 ps − ``s``.
 - The ``clk_core`` skew over the registers with common-path credit is
-  81.4 ps at SS in FULL and REDUCED, against the 80 ps of the project's
-  clock check on sign-off's parasitics of route-l1d (71.3 ps at TT,
-  67.3 ps at FF). The insertion of 341.0 ps at SS is within its 350 ps
-  limit, and sign-off's own clock checks pass.
-- The frame store SRAM clocks reach their pins 0.7 to 3.7 ps ahead of the
-  registers' mean at FF, and the force store SRAM clocks 21.0 to 25.8 ps,
-  where the specification asks for 50 ps. Hold repair covers their pins,
-  and sign-off passes them.
+  83.8 ps at SS in FULL and REDUCED, against the 80 ps of the project's
+  clock check on sign-off's parasitics of route-l1e (74.9 ps at TT,
+  71.7 ps at FF). The insertion of 337.1 ps at SS is within its 350 ps
+  limit, and sign-off's own clock checks pass. Timing inside the block,
+  setup and hold, passes with this skew.
+- Setup inside the block keeps 1.98 ps at SS in FULL, and hold 2.9 ps at
+  FF. Flat timing at the chip may read hold a few picoseconds worse than
+  the block alone, so the chip should time the block flat with its SPEF
+  before tape-out.
+- The 470 ps bound at the mux output is not judged by the sign-off
+  command, which reports register clock pins only. Static timing without
+  derate gives 470.95 to 472.45 ps for both phases at SS, TT and FF, and the
+  timed rate-switch run saw 471.04 ps at the least.
+- The frame store SRAM clocks reach their pins within 2.5 ps of the
+  registers' mean at FF, and the force store SRAM clocks 19.5 to 24.5 ps
+  ahead, where the specification asks for 50 ps. Hold repair covers their
+  pins, and sign-off passes them.
 - The low phase of ``clk_core_out`` at the pin is shorter than that of the
   mux output by the tree's duty distortion, down to 454.4 ps at SS in FULL
   (see The core clock for the neighbours).

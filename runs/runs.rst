@@ -188,6 +188,17 @@ given separately.
      - 42,816 + 4,428 taps
      - 7,428 cells (sign-off)
      - :doc:`route_l1d`
+   * - route-l1e
+     - 1
+     - ``make signoff`` from a clean checkout: routed, ECO, GDS, views, whole sign-off run, own checks
+     - +1.98 (sign-off)
+     - 0
+     - +2.9 (sign-off)
+     - 0
+     - 0 markers, sign-off drc and lvs passed
+     - 43,166 + 4,428 taps
+     - 7,454 cells (sign-off)
+     - :doc:`route_l1e`
 
 The bench, mutant and model-checking runs are recorded in
 :doc:`bench_bringup`, :doc:`bench_results` and :doc:`protocol_models`.

@@ -2,16 +2,16 @@ name,figure,value
 soe,bench_cycles,4240
 soe,bench_egress_rate_pct,100
 soe,bench_ingress_rate_pct,100
-soe,cell_area_um2,7428.47
+soe,cell_area_um2,7453.75
 soe,core_area_um2,27315.7
 soe,die_area_um2,27680.1
 soe,excepted_endpoints,3870
 soe,exceptions,29
-soe,hold_slack_ns,-0.001894
+soe,hold_slack_ns,0.002896
 soe,max_delays_ns,1.24
 soe,period_ns,0.9434
-soe,power_mw,70.4625
-soe,setup_slack_ns,0.011624
+soe,power_mw,70.5367
+soe,setup_slack_ns,0.001975
 soe,synth_cells,35388
 soe,timed_endpoints,75944
-soe,wire_length_um,318048
+soe,wire_length_um,318548
