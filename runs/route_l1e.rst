@@ -124,3 +124,62 @@ Not done
 
 The clock tree was not balanced on routed parasitics, which is what the skew needs next. The
 setup margin of 2 ps at SS in FULL is thin, and the global-route judgement read it at -3.4 ps.
+
+The ECO's hold step stops reading a short path at its first clock pin, which on a
+register-to-register path is the launching register's clock pin, so only paths from input
+ports take hold swaps (the +2.6 ps that the ECO gained in FULL came from them). Skipping the
+clock pin instead of stopping is the fix; it changes the layout and was not run.
+
+Release build and release run
+-----------------------------
+
+route-l1e was built a second time for release 1.0, on a new machine: ``make -j3 signoff
+SIGNOFF_ARGS=--record`` from a clean checkout of commit 13fc560 into an empty build folder,
+eight threads for each flow stage, from 12:19 to 16:44 (about four and a half hours, with the
+CI rehearsal and the release run beside it for part of the time). Commit 13fc560 changes no
+file that the build reads against commit 527c8f2, and the build repeated route-l1e exactly at
+every figure that was compared:
+
+- global route: 285 port-hold buffers in FULL, hold in FULL -7.5 to 10.0 ps with 861 cells,
+  setup judgement -3.4 ps in FULL at SS;
+- ECO: hold in FULL 0.3 to 2.9 ps at FF, REDUCED and SHIFT 2.9 ps;
+- 43,166 standard cells, SLVT 2.56%, utilization 53.7% at floorplan;
+- the sign-off run inside ``make signoff`` (with ``--record``)::
+
+    SIGNOFF PASS soe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+  and ``runs/signoff.csv`` written by it is byte for byte the one committed before;
+- the own checks: insertion 337.1 ps at SS in FULL (335.9 in REDUCED), skew 83.8 ps at SS
+  (fails, as before), 74.9 at TT and 71.7 at FF; scan shift 8 of 8 chains; four-state reset 0
+  failures on the RTL and the routed netlist; zero-delay rate switch 0 clock errors in 63 core
+  resets; the timed rate switch 9 of 9 runs at SS and 9 of 9 at FF, mux output shortest high
+  472.35 and low 471.04 ps at SS, 471.36 and 472.04 ps at FF, ``clk_core_out`` 488.85 and
+  454.55 ps at SS, 477.82 and 465.58 ps at FF, 2,800 and 2,848 words checked.
+
+``make signoff`` ended with ``8 passed, 1 failed``; the failed step is ``check-clocks``
+(skew at SS). The mux output's minimum pulse width was looked for again in this sign-off run
+(signoff 1.6d): its ``min_pulse_width`` reports are empty at every mode and corner, and its
+width items cover register clock pins only, so the ``tool:`` row stays.
+
+Then ``signoff run signoff/soe.toml --release`` on the same build, with its own output folder::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS soe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the same figures (setup 1.975 ps, hold 2.896 ps, 70.537 mW, 7,453.7 um2 of cells,
+3.1855e+05 um of wire). The project lists no sign-off ``[[fault]]``, so ``faults`` is not
+applicable; the project's own fault targets were run on this build instead (below).
+
+The CI rehearsal, ``HOME`` empty, on a clean clone of commit 13fc560, ran ``.ci/run`` in 14
+minutes 55 seconds and ended with ``4 passed, 0 failed``.
+
+The project's fault targets on the release build, each planting a damaged input and expecting
+its check or simulation to fail:
+
+- ``make check-faults``: 7 of 7 caught (slvt_heavy by slvt_share, util_overfill by
+  utilization, pin_wrong_edge by pin_sides, macro_r180 by macro_orientation, wire_above_m7 by
+  route_layers, not_stitched by scan_chains, clock_delay by insertion_FULL_SS);
+- ``make check-sim-faults``: 6 of 6 caught (sim_cells_wrong, sim_scan_swap,
+  sim_scan_se_tied, sim_xprop_no_reset, sim_xprop_rtl_no_reset, sim_rate_gate_open);
+- ``make check-timed-faults`` on sign-off's SPEF of the release build: 3 of 3 caught
+  (timed_mux_duty, timed_sram_slow, timed_lo_branch_late).

@@ -199,6 +199,17 @@ given separately.
      - 43,166 + 4,428 taps
      - 7,454 cells (sign-off)
      - :doc:`route_l1e`
+   * - route-l1e, release build
+     - 1
+     - ``make signoff`` again from a clean checkout of 13fc560 on a new machine, then ``signoff run --release``
+     - +1.98 (sign-off)
+     - 0
+     - +2.9 (sign-off)
+     - 0
+     - 0 markers, sign-off drc and lvs passed
+     - 43,166 + 4,428 taps
+     - 7,454 cells (sign-off)
+     - :doc:`route_l1e` (release build)
 
 The bench, mutant and model-checking runs are recorded in
 :doc:`bench_bringup`, :doc:`bench_results` and :doc:`protocol_models`.
