@@ -34,7 +34,20 @@ if {[info exists ::env(ECO_STEP)]} {
   set ::clock_tree_built 1
   read_sdc constraints/soe_$mode.sdc
 
+  if {$::env(ECO_STEP) eq "skew"} {
+    source flow/eco_skew.tcl
+    exit
+  }
+
   if {$::env(ECO_STEP) eq "table"} {
+    # the clock swaps of the skew step are in place, so that the table holds the slack with them
+    set file [open $::env(ECO_SKEW)]
+    foreach line [split [read $file] \n] {
+      if {[llength $line] != 2} continue
+      lassign $line name master
+      [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    }
+    close $file
     # drivers of pins over 300 ps of slew at SS, which is where the slew is worst
     set file [open $::env(ECO_FASTER) w]
     foreach inst [$block getInsts] {
@@ -112,10 +125,30 @@ read_spef $spef
 set ::clock_tree_built 1
 read_sdc constraints/soe_$mode.sdc
 
+# clock skew at SS
+# The skew step steps trunk buffers of the early side of the clk_core tree to a slower flavor
+# while the skew at SS is over its target (flow/eco_skew.tcl). Its swaps go into the list first,
+# so that every later step times them.
+set skew_list $out/5_2_eco_${mode}_skew.txt
+set log $out/logs/5_2_eco_${mode}_skew.log
+if {[catch {exec env ECO_STEP=skew ECO_SPEF=$spef ECO_SKEW=$skew_list \
+    openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) flow/eco.tcl > $log 2>@1}]} {
+  error "the skew step failed, see $log"
+}
+set skew_swaps {}
+set file [open $skew_list]
+foreach line [split [read $file] \n] {
+  if {[llength $line] != 2} continue
+  lassign $line name master
+  [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+  dict set skew_swaps $name $master
+}
+close $file
+
 set table $out/5_2_eco_${mode}_setup.txt
 set log $out/logs/5_2_eco_${mode}_table.log
 set faster_list $out/5_2_eco_${mode}_slew.txt
-if {[catch {exec env ECO_STEP=table ECO_SPEF=$spef ECO_TABLE=$table ECO_FASTER=$faster_list \
+if {[catch {exec env ECO_STEP=table ECO_SPEF=$spef ECO_TABLE=$table ECO_FASTER=$faster_list ECO_SKEW=$skew_list \
     openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) flow/eco.tcl > $log 2>@1}]} {
   error "the setup table step failed, see $log"
 }
@@ -162,8 +195,9 @@ foreach pin [get_pins -of_objects [concat [get_cells -filter "ref_name =~ ICG*"]
   }
 }
 set faster 0
-set swapped {}
+set swapped $skew_swaps
 dict for {name driver} $drivers {
+  if {[dict exists $skew_swaps $name]} continue
   while {[set master [flavor [$driver getMaster] 1]] ne "NULL"} {
     $driver swapMaster $master
     dict set swapped $name [$master getName]
@@ -179,7 +213,7 @@ set file [open $faster_list]
 foreach line [split [read $file] \n] {
   if {[llength $line] != 3} continue
   set driver [$block findInst [lindex $line 0]]
-  if {$driver eq "NULL"} continue
+  if {$driver eq "NULL" || [dict exists $skew_swaps [$driver getName]]} continue
   while {[set master [flavor [$driver getMaster] 1]] ne "NULL"} {
     $driver swapMaster $master
     dict set swapped [$driver getName] [$master getName]
@@ -195,18 +229,23 @@ close $file
 # the swaps keeps 40 ps.
 set hold_margin 2.0
 set setup_guard 40.0
-set enable_swaps [dict size $swapped]
+set enable_swaps [expr {[dict size $swapped] - [dict size $skew_swaps]}]
 for {set round 1} {$round <= 6} {incr round} {
   set count 0
   # The paths are read out as database instances first, since a swap invalidates the timer's
   # path objects.
   set candidates {}
   foreach end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $hold_margin] {
+    # The data path begins after the launching register's clock pin: what comes before it is the
+    # clock tree, which no hold swap touches.
     set insts {}
     foreach pin [[$end path] pins] {
       set iterm [sta::sta_to_db_pin $pin]
       if {$iterm eq "NULL"} continue
-      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} break
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set insts {}
+        continue
+      }
       if {[$iterm isOutputSignal]} {
         lappend insts [$iterm getInst]
       }
@@ -245,7 +284,8 @@ puts $report [format "%s hold worst slack %.1f ps before, %.1f ps after at FF, %
   -endpoint_path_count 1 -slack_max $hold_margin]] $hold_margin]
 puts $report [format "shift enable worst slew %.1f ps at FF, %d flavor steps up on %d enable drivers and %d drivers over 300 ps at SS" \
   $enable_worst $faster [dict size $drivers] $slew_drivers]
-puts $report "[expr {[dict size $swapped] - $enable_swaps}] cells swapped to a slower flavor"
+puts $report "[dict size $skew_swaps] clock buffers swapped to a slower flavor for skew (see [file tail $skew_list])"
+puts $report "[expr {[dict size $swapped] - $enable_swaps - [dict size $skew_swaps]}] cells swapped to a slower flavor for hold"
 dict for {name master} $swapped {
   puts $report "$name $master"
 }

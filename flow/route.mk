@@ -20,7 +20,7 @@ $(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/5_route.digest
 # hold and enable-slew repair on the routed database by flavor swaps, which keep every wire;
 # FULL first, then REDUCED, then SHIFT for the scan paths
 $(FLOW_OUT)/5_2_eco.digest: $(FLOW_OUT)/5_route.odb FORCE
-	@$(call flow_digest,$< $(FLOW_SETUP) $(FLOW_SDC) flow/eco.tcl flow/corner.tcl,openroad -version)
+	@$(call flow_digest,$< $(FLOW_SETUP) $(FLOW_SDC) flow/eco.tcl flow/eco_skew.tcl flow/corner.tcl,openroad -version)
 
 $(FLOW_OUT)/5_2_eco.odb: $(FLOW_OUT)/5_2_eco.digest
 	ECO_INPUT=$(FLOW_OUT)/5_route.odb ECO_LIST=$(FLOW_OUT)/reports/5_2_eco_FULL.swaps FLOW_MODE=FULL \
