@@ -52,7 +52,7 @@ FINAL_ODB = $(FLOW_OUT)/6_final.odb
 FINAL_SPEF = build/signoff/soe/parasitics/CORNER.spef
 # SIGNOFF_ARGS passes options such as --record to the sign-off run.
 SIGNOFF_ARGS ?=
-OWN_CHECKS = check-floorplan check-util check-slvt check-clocks sim-scan sim-xprop sim-rate-switch sim-rate-switch-timed
+OWN_CHECKS = check-floorplan check-util check-slvt check-clocks check-mux-phase sim-scan sim-xprop sim-rate-switch sim-rate-switch-timed
 
 signoff: final views report
 	@passed=0; failed=0; \

@@ -19,8 +19,11 @@ FAULT_ODB ?= build/soe/3_place.odb
 FAULT_PRESTITCH_ODB ?= build/soe/2_floorplan.odb
 FAULT_CLOCK_ODB ?= build/soe/4_cts.odb
 FAULT_DIR ?= build/faults
+# the mux phase fault needs a routed database and the slow corner's SPEF
+FAULT_ROUTED_ODB ?= build/soe/6_final.odb
+FAULT_SPEF ?= build/signoff/soe/parasitics/SS.spef
 
-.PHONY: checks check-floorplan check-util check-slvt check-clocks check-faults
+.PHONY: checks check-floorplan check-util check-slvt check-clocks check-mux-phase check-faults
 
 checks: check-floorplan check-util check-slvt check-clocks
 
@@ -41,6 +44,21 @@ check-clocks:
 	for mode in $(CLOCK_MODES); do \
 	  for corner in $(CLOCK_CORNERS); do \
 	    ODB=$(CLOCK_ODB) SPEF=$$(echo "$(CLOCK_SPEF)" | sed "s/CORNER/$$corner/") GLOBAL_ROUTE=$(CLOCK_GLOBAL_ROUTE) MODE=$$mode CORNER=$$corner SDC_DIR=$(CLOCK_SDC_DIR) $(CHECK_OPENROAD) scripts/clock_insertion.tcl 2>&1 \
+	      | grep -v '^\[WARNING STA-1212\]' ; \
+	    test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# Both clk_core phases at the mux output, static timing without derate on the SPEF of each
+# corner (CLOCK_SPEF with CORNER in its name, as for check-clocks), in FULL and REDUCED. It stands
+# in for the 470 ps pulse-width bound that the sign-off command does not judge.
+check-mux-phase: SHELL := /bin/bash
+check-mux-phase:
+	@status=0; \
+	for mode in $(CLOCK_MODES); do \
+	  for corner in $(CLOCK_CORNERS); do \
+	    ODB=$(CLOCK_ODB) SPEF=$$(echo "$(CLOCK_SPEF)" | sed "s/CORNER/$$corner/") MODE=$$mode CORNER=$$corner SDC_DIR=$(CLOCK_SDC_DIR) $(CHECK_OPENROAD) scripts/mux_phase.tcl 2>&1 \
 	      | grep -v '^\[WARNING STA-1212\]' ; \
 	    test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	  done; \
@@ -74,3 +92,5 @@ check-faults:
 	$(call expect_fail,not_stitched,ODB=$(FAULT_PRESTITCH_ODB) FLOW_DIR=$(CHECK_FLOW_DIR) $(CHECK_OPENROAD) scripts/check_floorplan.tcl,scan_chains)
 	IN_ODB=$(FAULT_CLOCK_ODB) OUT_ODB=$(FAULT_DIR)/clock_delay.odb $(CHECK_OPENROAD) tests/faults/clock_delay.tcl
 	$(call expect_fail,clock_delay,ODB=$(FAULT_DIR)/clock_delay.odb MODE=FULL CORNER=SS SDC_DIR=$(CLOCK_SDC_DIR) $(CHECK_OPENROAD) scripts/clock_insertion.tcl,insertion_FULL_SS)
+	IN_ODB=$(FAULT_ROUTED_ODB) OUT_ODB=$(FAULT_DIR)/mux_nand_large.odb $(CHECK_OPENROAD) tests/faults/mux_nand_large.tcl
+	$(call expect_fail,mux_nand_large,ODB=$(FAULT_DIR)/mux_nand_large.odb SPEF=$(FAULT_SPEF) MODE=FULL CORNER=SS SDC_DIR=$(CLOCK_SDC_DIR) $(CHECK_OPENROAD) scripts/mux_phase.tcl,high_FULL_SS)
