@@ -9,7 +9,7 @@ the ``credit_starve`` bench run, and R10 from the short clock phase that
 the ``rate_switch`` run excused in core resets. Each fix is part of the
 specification. The status column gives what has run so far. A bench run
 named there passes on the RTL. The routed figures come from the layout of
-record, route-l1e, where sign-off's ``gatesim`` check ran every bench run on
+record, route-l1f, where sign-off's ``gatesim`` check ran every bench run on
 the final netlist.
 
 .. list-table:: Findings
@@ -116,10 +116,10 @@ the final netlist.
        in FULL and REDUCED.
      - Sign-off's pulse-width items report register clock pins only, so
        the bound at the mux output has a ``tool:`` row in the pending list.
-       With the NAND2 at its smallest size (route-l1e), static timing
-       without derate gives 470.95 to 472.45 ps for both phases at SS, TT
-       and FF, and the timed rate-switch run 471.04 ps at the least.
-       Closed by the stand-ins.
+       With the NAND2 at its smallest size (since route-l1e), static timing
+       without derate (``make check-mux-phase`` on route-l1f) gives 470.95
+       to 472.45 ps for both phases at SS, TT and FF, and the timed
+       rate-switch run 471.04 ps at the least. Closed by the stand-ins.
    * - R7
      - high
      - From a root at the southwest corner, the port driver, the mux chain
@@ -137,7 +137,7 @@ the final netlist.
        skew of ``clk_core`` at SS and FF in FULL and REDUCED measured by
        the project's clock insertion script, and again on the routed
        database.
-     - Insertion met, skew over by 3.8 ps at SS (open). The middle-band trunk
+     - Insertion and skew met on route-l1f. The middle-band trunk
        of route-l1c gave 393 ps and 102 ps (71.8 ps with common-path
        credit) at SS. The tree was rebuilt over the register mass: root,
        one buffer per region, hubs, taps and the clock-gate copies as leaf
@@ -145,11 +145,15 @@ the final netlist.
        (run record "Region tree for clk_core"). On route-l1d with
        sign-off's parasitics the skew with common-path credit was 81.4 ps
        at SS. route-l1e added pad buffers to the leaf drivers left early;
-       its insertion is 337.1 ps at SS in FULL (335.9 ps in REDUCED),
-       267.7 ps at TT and 231.5 ps at FF, and its skew 83.8 ps at SS,
-       74.9 ps at TT and 71.7 ps at FF, since routing added 26 ps to the
-       57.7 ps balanced on global routes. The frame store SRAM clocks are
-       not 50 ps early (see the README's open items).
+       its skew was 83.8 ps at SS, since routing added 26 ps to the
+       57.7 ps balanced on global routes. route-l1f adds a skew step to
+       the routed ECO, which gave the early west region's buffer and its
+       three hubs the LVT flavour (run record "Sixth routed layout"): on
+       sign-off's parasitics the insertion is 337.1 ps at SS in FULL
+       (335.9 ps in REDUCED), 267.6 ps at TT and 231.5 ps at FF, and the
+       skew 72.0 ps at SS, 67.2 ps at TT and 67.3 ps at FF. The frame
+       store SRAM clocks are not 50 ps early (see the README's open
+       items).
    * - R8
      - medium
      - A separate address register made the force latency 6 cycles at the
@@ -174,7 +178,7 @@ the final netlist.
      - The trial at one lane: 46,320 instances after the tree and hold
        repair (7,137 hold buffers), 53.8% at floorplan and 58.5% placed.
        Two lanes counted 68,996 with the first trial tree, so ``LANES``
-       is 1. Routed (route-l1e): 43,166 standard cells and 4,428
+       is 1. Routed (route-l1f): 43,166 standard cells and 4,428
        taps, 60.5% of the core less the keep-out.
    * - R10
      - high

@@ -13,7 +13,7 @@ registers and the rules behind them are given in the interface description
 specification).
 
 Every layout figure in this manual comes from the layout of record,
-route-l1e (run record "Fifth routed layout (route-l1e)"). Figures
+route-l1f (run record "Sixth routed layout (route-l1f)"). Figures
 described as measured were printed by the project's port-latency script on
 that run's routed database and SPEF, as given in Refreshing the figures.
 The sign-off command passes the block in every mode, and the items that it
@@ -28,7 +28,7 @@ routing track. The span below runs from the centre of the first pin of a
 group to the centre of its last, measured along the edge from the
 southwest corner of the die.
 
-.. list-table:: Pins by edge, measured on route-l1e
+.. list-table:: Pins by edge, measured on route-l1f
    :header-rows: 1
 
    * - ports
@@ -89,7 +89,7 @@ Within a group the pins are evenly spaced, and every bus has bit 0 at the
 start of the span (the south end of a vertical edge, the west end of the
 north edge). The clock, reset and test pins are placed as follows.
 
-.. list-table:: Clock, reset and test pins, measured on route-l1e
+.. list-table:: Clock, reset and test pins, measured on route-l1f
    :header-rows: 1
 
    * - pin
@@ -163,7 +163,7 @@ PLL inputs and the keep-out
 
 The PLL keep-out is the square from x 0 to 30 um and y 0 to 30 um at the
 southwest corner of the die. It has no rows, and a hard placement blockage
-and routing obstructions on M1 to M6 cover it. On route-l1e the project's
+and routing obstructions on M1 to M6 cover it. On route-l1f the project's
 floorplan check finds no instance inside, and no supply or signal shape
 below M7 lies in it. Above M6 it is crossed by the M7, M8 and M9 straps of
 the supply grid with their vias and by the two PLL wires on M7, which are
@@ -172,7 +172,7 @@ the only signal nets over the keep-out.
 ``pll_hi`` and ``pll_lo`` are M7 pins on the south edge, within the
 keep-out's width. The chip brings both PLL outputs to them on M7. Inside
 the block each wire runs north on M7 over the whole keep-out (29.952 um of
-M7 inside it on route-l1e) to its input buffer just north of the
+M7 inside it on route-l1f) to its input buffer just north of the
 keep-out, beside the glitch-free mux, the ``clk_core`` test mux and the
 root buffer. ``clk_sel`` and ``clk_core_out`` are the lowest pins of the
 west edge, just above the keep-out and next to that root.
@@ -235,16 +235,16 @@ and ``clk_sel`` can finish a switch one edge apart from this one and lose
 or repeat a word. In SHIFT the pin carries ``scan_clk``.
 
 The latency below is measured from the edge at the PLL pin (``scan_clk``
-in SHIFT) to the ``clk_core_out`` pin with the SPEF of route-l1e and
+in SHIFT) to the ``clk_core_out`` pin with the SPEF of route-l1f and
 5 fF on the pin, as the block's SDC sets. A larger load in the chip makes
 it longer. The nominal edges are timed without derate, and the early and
 late figures carry the block's 5% derate as sign-off applies it. The SDC
 also puts a ``BUFx4_ASAP7_75t_R`` driver on every input, which is included
 here. Without it both edges reach the pin about 15 ps earlier at SS in
-FULL (259.35 ps rising, 277.10 ps falling), which is what the Liberty views
+FULL (272.35 ps rising, 290.90 ps falling), which is what the Liberty views
 give, because they are written without port drivers.
 
-.. list-table:: ``clk_core_out`` latency from the PLL pin, measured on route-l1e (ps)
+.. list-table:: ``clk_core_out`` latency from the PLL pin, measured on route-l1f (ps)
    :header-rows: 1
 
    * - mode
@@ -255,58 +255,58 @@ give, because they are written without port drivers.
      - falling, early to late
    * - FULL
      - SS
-     - 274.6
-     - 291.9
-     - 245.3 to 288.4
-     - 258.4 to 306.5
+     - 287.6
+     - 305.7
+     - 257.1 to 302.0
+     - 271.1 to 321.0
    * - FULL
      - TT
-     - 209.7
-     - 220.6
-     - 188.5 to 220.2
-     - 195.9 to 231.7
+     - 218.0
+     - 229.1
+     - 196.0 to 228.9
+     - 203.6 to 240.5
    * - FULL
      - FF
-     - 174.5
-     - 181.7
-     - 157.3 to 183.2
-     - 161.5 to 190.8
+     - 179.2
+     - 186.4
+     - 161.6 to 188.1
+     - 165.8 to 195.7
    * - REDUCED
      - SS
-     - 273.5
-     - 292.1
-     - 243.9 to 287.2
-     - 258.1 to 306.7
+     - 286.5
+     - 305.9
+     - 255.7 to 300.8
+     - 270.8 to 321.2
    * - REDUCED
      - TT
-     - 208.9
-     - 220.7
-     - 187.4 to 219.3
-     - 195.5 to 231.8
+     - 217.2
+     - 229.2
+     - 194.9 to 228.0
+     - 203.3 to 240.6
    * - REDUCED
      - FF
-     - 173.8
-     - 181.9
-     - 156.4 to 182.5
-     - 161.3 to 191.0
+     - 178.5
+     - 186.6
+     - 160.6 to 187.5
+     - 165.6 to 195.9
    * - SHIFT
      - SS
-     - 411.5
-     - 436.7
-     - 372.9 to 432.0
-     - 391.9 to 458.6
+     - 424.5
+     - 450.5
+     - 384.7 to 445.7
+     - 404.6 to 473.1
    * - SHIFT
      - TT
-     - 313.5
-     - 334.3
-     - 285.5 to 329.2
-     - 300.5 to 351.0
+     - 321.8
+     - 342.8
+     - 293.0 to 337.9
+     - 308.2 to 359.9
    * - SHIFT
      - FF
-     - 257.6
-     - 275.2
-     - 235.3 to 270.5
-     - 247.2 to 289.0
+     - 262.3
+     - 279.9
+     - 239.6 to 275.5
+     - 251.5 to 293.9
 
 The falling edge reaches the pin later than the rising edge. The
 difference builds up along the buffers of the tree, each of which passes a
@@ -316,7 +316,7 @@ to at least 470 ps (Dunakeszi-SOE specification, Clock mux duty). The high
 phase at the pin is half the period plus the difference of the two nominal
 edges, and the low phase is half the period less it.
 
-.. list-table:: ``clk_core_out`` phases at the pin, nominal, measured on route-l1e (ps)
+.. list-table:: ``clk_core_out`` phases at the pin, nominal, measured on route-l1f (ps)
    :header-rows: 1
 
    * - mode
@@ -324,17 +324,17 @@ edges, and the low phase is half the period less it.
      - TT high / low
      - FF high / low
    * - FULL
-     - 489.0 / 454.4
-     - 482.6 / 460.8
+     - 489.8 / 453.6
+     - 482.8 / 460.6
      - 478.9 / 464.5
    * - REDUCED
-     - 643.6 / 606.4
-     - 636.8 / 613.2
+     - 644.4 / 605.6
+     - 637.0 / 613.0
      - 633.1 / 616.9
 
 A neighbour that uses only the rising edge of ``clk_core_out`` is not
 affected. A neighbour that also uses the falling edge must allow for a low
-phase of 454.4 ps at SS in FULL.
+phase of 453.6 ps at SS in FULL.
 
 Port budgets
 ------------
@@ -396,7 +396,7 @@ own part of them (0.94 ns, and 0.30 ns from ``st_ack`` to its first
 synchronizer stage), and so it does for the chain ports in FULL and
 REDUCED.
 
-.. list-table:: Mean register arrival from the clock pin, measured on route-l1e (ps)
+.. list-table:: Mean register arrival from the clock pin, measured on route-l1f (ps)
    :header-rows: 1
 
    * - mode
@@ -406,47 +406,47 @@ REDUCED.
      - ``clk_ring``
    * - FULL
      - SS
-     - 284.0
+     - 286.1
      - 166.3
      - 113.5
    * - FULL
      - TT
-     - 222.9
+     - 224.3
      - 126.7
      - 87.0
    * - FULL
+     - FF
+     - 191.2
+     - 105.4
+     - 72.9
+   * - REDUCED
+     - SS
+     - 284.8
+     - 166.3
+     - 113.5
+   * - REDUCED
+     - TT
+     - 223.3
+     - 126.7
+     - 87.0
+   * - REDUCED
      - FF
      - 190.4
      - 105.4
      - 72.9
-   * - REDUCED
-     - SS
-     - 282.7
-     - 166.3
-     - 113.5
-   * - REDUCED
-     - TT
-     - 221.9
-     - 126.7
-     - 87.0
-   * - REDUCED
-     - FF
-     - 189.6
-     - 105.4
-     - 72.9
    * - SHIFT
      - SS
-     - 419.6
+     - 421.8
      - 301.4
      - 215.4
    * - SHIFT
      - TT
-     - 325.9
+     - 327.3
      - 226.3
      - 162.7
    * - SHIFT
      - FF
-     - 273.1
+     - 273.8
      - 183.8
      - 132.8
 
@@ -483,10 +483,10 @@ For the neighbours on ``pi_`` and ``fb_``, ``s`` is the offset of
 in the same way as the mean (midway between early and late), is given
 below. A late neighbour clock takes from the input budget and from the
 hold margin of the outputs, because the block's outputs are only held
-until the mean arrival. On route-l1e the pin leads the mean, so ``s`` is
+until the mean arrival. On route-l1f the pin leads the mean, so ``s`` is
 negative until the chip's clock delay to the neighbour exceeds that lead.
 
-.. list-table:: ``clk_core_out`` offset from the mean ``clk_core`` arrival, measured on route-l1e (ps)
+.. list-table:: ``clk_core_out`` offset from the mean ``clk_core`` arrival, measured on route-l1f (ps)
    :header-rows: 1
 
    * - mode
@@ -494,17 +494,17 @@ negative until the chip's clock delay to the neighbour exceeds that lead.
      - TT
      - FF
    * - FULL
-     - −17.1
-     - −18.6
-     - −20.2
+     - −6.6
+     - −11.9
+     - −16.3
    * - REDUCED
-     - −17.1
-     - −18.5
-     - −20.2
+     - −6.6
+     - −11.9
+     - −16.3
    * - SHIFT
-     - −17.2
-     - −18.5
-     - −20.2
+     - −6.6
+     - −11.9
+     - −16.2
 
 For the link adapter and the register ring, which supply ``clk_link`` and
 ``clk_ring`` themselves, ``s`` is the arrival at their own port registers
@@ -653,7 +653,7 @@ the minimum spacing, VSS 1.3 um below the row and VDD 1.3 um above it, so
 the current of a contact crosses at most 1.3 um of M9 to reach M8 of its
 own rail.
 
-.. list-table:: M9 straps, measured on route-l1e
+.. list-table:: M9 straps, measured on route-l1f
    :header-rows: 1
 
    * - rail
@@ -673,10 +673,10 @@ own rail.
 The block's share of the static IR drop is at most 3% on each rail, at the
 power of the workload run with the SRAM allowances of the specification
 (Dunakeszi-SOE specification, Cell mix and IR drop). The sign-off run of
-route-l1e took the drop under the feed above, with ideal supplies at the
+route-l1f took the drop under the feed above, with ideal supplies at the
 27 VDD and 30 VSS contacts, at 70.5 mW at TT.
 
-.. list-table:: Static IR drop under the feed above, sign-off of route-l1e
+.. list-table:: Static IR drop under the feed above, sign-off of route-l1f
    :header-rows: 1
 
    * - rail
@@ -722,7 +722,7 @@ also the test enable of every clock gate. With ``scan_en`` low every scan
 flip-flop takes its D input and every clock gate follows its enable. No
 mode of the SDC times capture.
 
-.. list-table:: Scan chains on route-l1e
+.. list-table:: Scan chains on route-l1f
    :header-rows: 1
 
    * - chain
@@ -748,7 +748,7 @@ clock of its own generated from ``scan_clk``, and the chain's ports are
 timed against it with 4 ns of external delay each way (10 ns period,
 300 ps setup and 8 ps hold uncertainty). ``pll_hi`` and ``pll_lo`` keep running
 and clock only the mux. The chain lengths come from the scan-shift
-simulation of route-l1e, which shifted four patterns through every chain.
+simulation of route-l1f, which shifted four patterns through every chain.
 
 Hand-off views
 --------------
@@ -772,8 +772,8 @@ arc from the clock pin of the mode (``pll_hi`` in FULL, ``pll_lo`` in
 REDUCED, ``scan_clk`` in SHIFT), whose rise and fall tables give the two
 edges of that clock. ``make views`` times every port arc of every view
 against flat timing of the block at its corner and fails if one differs
-by more than 3 ps. On route-l1e the 402 arcs of the nine views are within
-1.62 ps, the largest difference being the rising ``clk_core_out`` arc at
+by more than 3 ps. On route-l1f the 402 arcs of the nine views are within
+1.63 ps, the largest difference being the rising ``clk_core_out`` arc at
 SS in each mode.
 
 When the block is timed flat from its netlist and SPEF, the SDC of each
@@ -783,31 +783,32 @@ and 0.90 and 1.10 on the SRAM macros, which have a typical view only.
 Known limits
 ------------
 
-The sign-off verdict of route-l1e is SIGNOFF PASS in FULL, REDUCED and
-SHIFT. The complete list of open items is kept in the project overview
+The sign-off verdict of route-l1f is SIGNOFF PASS in FULL, REDUCED and
+SHIFT, and the project's own checks pass on it. The complete list of open items is kept in the project overview
 (Dunakeszi-SOE, Status), with each one and its cause in the sign-off's
 pending list. The items that matter for integration are these.
 
 - The ``clk_core`` skew over the registers with common-path credit is
-  83.8 ps at SS in FULL and REDUCED, against the 80 ps of the project's
-  clock check on sign-off's parasitics of route-l1e (74.9 ps at TT,
-  71.7 ps at FF). The insertion of 337.1 ps at SS is within its 350 ps
-  limit, and sign-off's own clock checks pass. Timing inside the block,
-  setup and hold, passes with this skew.
-- Setup inside the block keeps 1.98 ps at SS in FULL, and hold 2.9 ps at
+  72.0 ps at SS in FULL and REDUCED on sign-off's parasitics of route-l1f
+  (67.2 ps at TT, 67.3 ps at FF), within the project's 80 ps, and the
+  insertion is 337.1 ps at SS against 350 ps. Both margins are thin, and
+  the skew depends on the ECO's flavour swaps of four west-side trunk
+  buffers, which also set ``clk_core_out``'s latency.
+- Setup inside the block keeps 1.97 ps at SS in FULL, and hold 4.2 ps at
   FF. Flat timing at the chip may read hold a few picoseconds worse than
   the block alone, so the chip should time the block flat with its SPEF
   before tape-out.
 - The 470 ps bound at the mux output is not judged by the sign-off
   command, which reports register clock pins only. Static timing without
-  derate gives 470.95 to 472.45 ps for both phases at SS, TT and FF, and the
-  timed rate-switch run saw 471.04 ps at the least.
-- The frame store SRAM clocks reach their pins within 2.5 ps of the
-  registers' mean at FF, and the force store SRAM clocks 19.5 to 24.5 ps
+  derate (``make check-mux-phase``) gives 470.95 to 472.45 ps for both
+  phases at SS, TT and FF, and the timed rate-switch run saw 471.04 ps at
+  the least.
+- The frame store SRAM clocks reach their pins within 3.2 ps of the
+  registers' mean at FF, and the force store SRAM clocks 20.3 to 25.2 ps
   ahead, where the specification asks for 50 ps. Hold repair covers their
   pins, and sign-off passes them.
 - The low phase of ``clk_core_out`` at the pin is shorter than that of the
-  mux output by the tree's duty distortion, down to 454.4 ps at SS in FULL
+  mux output by the tree's duty distortion, down to 453.6 ps at SS in FULL
   (see The core clock for the neighbours).
 
 Refreshing the figures
@@ -816,7 +817,7 @@ Refreshing the figures
 Every figure marked as measured is printed by ``scripts/port_latency.tcl``
 from a routed database and its SPEF, from the repository root::
 
-    ODB=build/soe/6_final.odb SPEF=build/soe/views/soe.spef RUN=route-l1e \
+    ODB=build/soe/6_final.odb SPEF=build/soe/views/soe.spef RUN=route-l1f \
       openroad -no_splash -no_init -threads 2 -exit scripts/port_latency.tcl
 
 ``RUN`` names the run in the output. ``MODES`` (FULL, REDUCED and SHIFT by

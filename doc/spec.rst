@@ -15,7 +15,7 @@ register ring. The chip contains four engines.
 The block is one flat level, ``soe``, implemented in ASAP7 with eight SRAM
 macros. The plan estimated about 46,000 standard-cell instances. At one lane
 the routed block has 43,166 standard cells, 4,428 tap cells and the eight
-macros (route-l1e), from 35,396 cells after synthesis. Ports and registers are
+macros (route-l1f), from 35,396 cells after synthesis. Ports and registers are
 listed in the interface description (Dunakeszi-SOE interface,
 all sections), which is the reference for verification.
 
@@ -980,7 +980,7 @@ The trial placement sets ``LANES`` to 1, the default of ``soe``. A lane
 synthesizes to about 13,900 cells, not the 11,000 estimated, and the trial
 counted 55,068 instances at one lane and 68,996 at two after its tree and
 hold repair, taps and macros left out. The routed block at one lane has
-43,166 standard cells (route-l1e), the nearest lane count to the estimate of
+43,166 standard cells (route-l1f), the nearest lane count to the estimate of
 46,000. The run records give the figures and their runs.
 
 Floorplan

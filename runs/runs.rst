@@ -210,6 +210,17 @@ given separately.
      - 43,166 + 4,428 taps
      - 7,454 cells (sign-off)
      - :doc:`route_l1e` (release build)
+   * - route-l1f
+     - 1
+     - ``make signoff`` from a clean checkout of fa67dfc over route-l1e's release build folder: the ECO with the ``clk_core`` skew step and every stage after it, whole sign-off run, own checks
+     - +1.97 (sign-off)
+     - 0
+     - +4.2 (sign-off)
+     - 0
+     - 0 markers, sign-off drc and lvs passed
+     - 43,166 + 4,428 taps
+     - 7,454 cells (sign-off)
+     - :doc:`route_l1f`
 
 The bench, mutant and model-checking runs are recorded in
 :doc:`bench_bringup`, :doc:`bench_results` and :doc:`protocol_models`.

@@ -7,11 +7,11 @@ soe,core_area_um2,27315.7
 soe,die_area_um2,27680.1
 soe,excepted_endpoints,3870
 soe,exceptions,29
-soe,hold_slack_ns,0.002896
+soe,hold_slack_ns,0.004156
 soe,max_delays_ns,1.24
 soe,period_ns,0.9434
-soe,power_mw,70.5367
-soe,setup_slack_ns,0.001975
+soe,power_mw,70.5276
+soe,setup_slack_ns,0.001972
 soe,synth_cells,35388
 soe,timed_endpoints,75944
 soe,wire_length_um,318548
