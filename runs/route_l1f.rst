@@ -151,3 +151,24 @@ Not done
 Setup keeps only +1.97 ps at SS in FULL. No path of this layout was under the hold step's
 2 ps margin, so the hold step's new reading of register-to-register paths swapped no cell here;
 it has not yet been seen to swap a cell on a register path of a routed database.
+
+Release run, fault targets and CI
+---------------------------------
+
+On the same build, with its own output folder, ``signoff run signoff/soe.toml --release``::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS soe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the recorded figures (setup 1.972 ps, hold 4.156 ps, 70.528 mW, 7,453.7 um2 of cells,
+3.1855e+05 um of wire). The project lists no sign-off ``[[fault]]``, so ``faults`` is not
+applicable; the project's own fault targets ran on this build at commit be2490b:
+
+- ``make check-faults``: 8 of 8 caught, the seven of route-l1e and ``mux_nand_large`` (the mux
+  output's NAND2 back at NAND2x2), caught by ``high_FULL_SS`` at 469.99 ps;
+- ``make check-sim-faults``: 6 of 6 caught;
+- ``make check-timed-faults``: 3 of 3 caught (timed_mux_duty, timed_sram_slow,
+  timed_lo_branch_late).
+
+The CI rehearsal, ``HOME`` empty, on a clean clone of commit 688b6a9, ran ``.ci/run`` in 24
+minutes 44 seconds beside other runs and ended with ``4 passed, 0 failed``.
