@@ -172,3 +172,26 @@ applicable; the project's own fault targets ran on this build at commit be2490b:
 
 The CI rehearsal, ``HOME`` empty, on a clean clone of commit 688b6a9, ran ``.ci/run`` in 24
 minutes 44 seconds beside other runs and ended with ``4 passed, 0 failed``.
+
+Repeat from an empty build folder
+---------------------------------
+
+route-l1f was built a second time by ``make -j2 signoff`` from a clean checkout of commit
+fa67dfc into an empty build folder, eight threads for each flow stage, from 17:48 to 22:20
+beside the other runs. Every stage from synthesis on was rebuilt, and the build repeated
+route-l1f:
+
+- synthesis netlist, floorplan, clock tree and global-route reports the same as route-l1e's
+  release build (the global-route report differs only in its run time);
+- the ECO reports and swap lists, ``6_final.v`` and ``6_final.def`` byte for byte the same as
+  the route-l1f build above; the two GDS files differ in 732 bytes, and KLayout's layout
+  comparison (``LayoutDiff``) finds the two layouts equal;
+- the sign-off run inside ``make signoff`` (without ``--record``)::
+
+    SIGNOFF PASS soe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  with all 139 figures of its report equal to those of the route-l1f build above, except the
+  RTL simulation time (3.95 s against 4.01 s);
+- the own checks: ``9 passed, 0 failed``, with the same figures (skew 72.0 ps and insertion
+  337.1 ps at SS in FULL, timed rate switch 18 of 18, mux output shortest 472.35 and 471.04 ps
+  at SS).
