@@ -288,6 +288,118 @@ the final netlist.
      - ``credit_starve`` passes on the RTL. The move to another VC is not
        checked on its own.
 
+Counter-clear revision
+----------------------
+
+The change that lets the host clear ``STAMP_ERRORS`` and ``FORCE_DROPS``
+(``CTRL.CLEAR_COUNTS``, with ``REVISION`` at 0x05) was reviewed against the
+requirements and the specification before it was written, by the same rule
+as the plan: concrete failing cases only. The reviewed proposal carried the
+clear in the RW set, cleared the counters through logic at the copy edge,
+and marked the revision in ``ID``. Findings E1 to E6 come from that review,
+worked edge by edge and in a zero-delay model of the register copy. The
+fixes are in the specification and in the revision's RTL patch.
+
+.. list-table:: Findings on the counter-clear revision
+   :header-rows: 1
+   :widths: 4 6 30 30 22 8
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - E1
+     - high
+     - A ``ring_rst_n`` pulse of 1 ns, which the specification did not
+       forbid, released the core side of the copy about two core edges
+       after the pin rose, before the ring side had reset its request at a
+       ring edge. The core copied the old set again, with its clear, and
+       once more when the request then fell: one clear write cleared the
+       counters three times, and a clear not yet copied was applied twice.
+       Pulses of 5 and 8 ns did the same at some offsets. At a few offsets
+       ``config_hold`` changed 316 ps before the copy edge that loaded it.
+     - ``ring_rst_n`` must stay low for at least 30 ns (three ``clk_ring``
+       cycles) with both clocks running, which covers a first ring edge
+       that misses the assertion, the request synchronizer and a
+       ``clk_core`` stop in a rate switch. No pulse of 10 ns or more showed
+       the fault.
+     - ``ring_clear`` run, a 30 ns ring reset with a clear in flight.
+     - ``ring_clear`` passes on the RTL: twelve ring resets of at least
+       30 ns placed 2 to 47 ns after byte 5 kept the clear 8 times and
+       dropped it 4 times, never twice; 16 of 17 mutants of the clear
+       caught (``make eco-mutants``). Pulses under 30 ns are outside the
+       specification and not run.
+   * - E2
+     - high
+     - A revision field in ``ID`` bits 15:8 changes the block identifier
+       that release 1.1 documents in bits 31:8. The bench's bring-up check
+       of ``ID`` failed, and so would any host driver that identifies the
+       block by ``ID``.
+     - ``ID`` is unchanged. ``REVISION`` is a new RO register at the unused
+       address 0x05, which reads 1 in this revision and 0 in release 1.1.
+     - ``ring_clear`` run (``ID`` and ``REVISION`` reads).
+     - ``ring_clear`` passes on the RTL and on the ECO's netlist (sign-off
+       ``gatesim`` on eco-clear): ``ID`` unchanged, ``REVISION`` reads 1;
+       a mutant with another ``REVISION`` value is caught.
+   * - E3
+     - medium
+     - The clear was the AND of the copy strobe, ``config_hold[26]`` and the
+       core side's ring reset, wired into the counters. That reset is
+       asserted asynchronously. Falling 50 ps before the copy edge, it left
+       some counter bits cleared and others not (0x0103 became 0x0003), or
+       metastable, and nothing reloads the counters afterwards.
+     - The clear is registered in ``clear_counts`` at the copy edge, with a
+       synchronous reset, and clears the counters at the next edge, which
+       is the edge from which the core acts on the set. The crossing entry
+       names ``config_hold[26]`` and ``clear_counts``.
+     - Sign-off ``crossings`` on the revision's layout; ``ring_clear`` run,
+       clear edge checked against ``pi_ready``.
+     - Sign-off ``crossings`` passes on eco-clear (18 of 18). ``ring_clear``
+       passes; mutants with the clear unregistered or registered twice are
+       caught.
+   * - E4
+     - medium
+     - The interface description gave an RO value as at most 4 ring plus 4
+       core cycles old (43.8 ns in FULL). A status copy taken at one core
+       edge is held on the ring side for a whole round after it lands, and
+       a read 57.2 ns after the copy edge returned it; with one metastable
+       sample per round the age reaches about 78 ns. The bench had only
+       read after 20 ring cycles.
+     - The bound is 8 ring cycles, plus any ``clk_core`` stop. A read of a
+       cleared counter shows the clear from 13 ring cycles after byte 5 of
+       the clear write.
+     - ``ring_clear`` run, the age of an RO value and the first cleared read.
+     - ``ring_clear`` passes on the RTL: every read matches the modelled
+       count at some moment in the 8 ring cycles before its address byte,
+       and the first cleared read came 8 to 9 ring cycles after the clear
+       edge.
+   * - E5
+     - medium
+     - ``CLEAR_COUNTS`` shares ``CTRL`` with the enable. A write of
+       0x0000_0002 clears the counters and also clears the enable, so
+       ``pi_ready`` falls and ingress stops.
+     - The interface description says so, and that a clear that must leave
+       ingress running is written as 0x0000_0003.
+     - ``ring_clear`` run, both write values.
+     - ``ring_clear`` passes on the RTL: a write of 2 clears the enable,
+       a write of 3 keeps it, and ``CTRL`` reads back 0 and 1.
+   * - E6
+     - low
+     - The written-value bound left out the crossing delay of up to 0.94 ns
+       and a ``clk_core`` stop. A metastable acknowledge sample and a
+       switch to REDUCED at the round edge put the copy at about 47.6 ns
+       against the 45 ns stated. The rate switch had no outcome for a
+       clear in flight.
+     - The bound is 4 ring plus 4 core cycles plus 1 ns, plus any
+       ``clk_core`` stop (at most 10.97 ns for a switch). A clear in flight
+       across a switch takes effect once, at its clear edge.
+     - ``ring_clear`` run, a ``clk_sel`` switch with a clear in flight.
+     - ``ring_clear`` passes on the RTL with six ``clk_sel`` switches 0 to
+       30 ns after byte 5, each clear taking effect once, within the bound
+       plus 10.97 ns.
+
 Bench results
 -------------
 

@@ -536,15 +536,17 @@ straight through.
      - ``clk_link`` and the ``clk_core`` source
    * - ``ring_rst_n``
      - ``clk_ring``, the configuration copy on both sides
-     - none given
+     - 30 ns
      - ``clk_ring`` and the ``clk_core`` source
 
 The synchronizers that carry counts and handshakes between the domains
 have no reset. They are flushed only by the clocks that run during the
 pulse, which is why the pulse must last a few periods of the slowest clock
 involved. Both PLL outputs must run during a core reset. A ``link_rst_n``
-pulse shorter than 10 ns is allowed inside a core reset. The specification
-sets no minimum for ``ring_rst_n``.
+pulse shorter than 10 ns is allowed inside a core reset. A ``ring_rst_n``
+pulse shorter than 30 ns can release the core side of the configuration
+copy before the ring side has dropped its request, which repeats the last
+copy and, with it, a counter clear that it holds.
 
 The specification requires no order between the three pins. The parts
 that two domains share order their own release. The egress and host FIFOs,

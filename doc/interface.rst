@@ -329,7 +329,7 @@ Registers
    * - 0x00
      - ``ID``
      - RO
-     - 0x50E0_0102 at 2 lanes
+     - 0x50E0_0101 at 1 lane
      - 31:8
      - block identifier, 0x50E001
    * -
@@ -344,6 +344,13 @@ Registers
      - 0x0000_0001
      - 0
      - enable, ingress accepts probe words while set
+   * -
+     -
+     - W
+     -
+     - 1
+     - ``CLEAR_COUNTS``, writing 1 clears ``STAMP_ERRORS`` and
+       ``FORCE_DROPS``, reads 0
    * - 0x02
      - ``FRAME``
      - RW
@@ -362,6 +369,12 @@ Registers
      - 0x0000_00FF
      - 7:0
      - bit ``v`` enables VC ``v``
+   * - 0x05
+     - ``REVISION``
+     - RO
+     - 0x0000_0001
+     - 31:0
+     - design revision, 1 from the counter-clear revision on
    * - 0x10
      - ``STATUS``
      - RO
@@ -403,19 +416,42 @@ Registers
 Bits not listed read as zero and ignore writes. ``FRAME`` reads back the nine
 bits as written (0 reads back as 0), and the core takes 0 as 1 and values
 above 256 as 256. The RW registers are reset by ``ring_rst_n``. The RO fields
-are core state and are cleared only by ``core_rst_n``. Their ring-side copy
-is reset by ``ring_rst_n`` and reads zero until the next copy lands.
+are core state and are cleared by ``core_rst_n``, and ``STAMP_ERRORS`` and
+``FORCE_DROPS`` also by ``CLEAR_COUNTS``. Their ring-side copy is reset by
+``ring_rst_n`` and reads zero until the next copy lands.
+
+A write to ``CTRL`` writes the enable too, so a clear that must leave ingress
+running is written as 0x0000_0003. The layout of release 1.1 has no
+``CLEAR_COUNTS`` and no ``REVISION``. There, bit 1 of a ``CTRL`` write is
+ignored and address 0x05 reads zero, so a read of ``REVISION`` tells the two
+layouts apart (0 in release 1.1, 1 from release 1.2 on). ``ID`` is the same in
+both.
 
 ``FORCE_DROPS`` counts packets that the parser closes as bad (another type,
 a count of 0 or above 256, or too few entries). Tables cut by a core or link
 reset are not counted, and neither are the flits discarded after a core
 reset.
 
-A written value is used by the core from a core edge at most 4 ring cycles
-plus 4 core cycles after byte 5 of the write frame leaves the node. The RW
-registers reach the core as one set, so every value written before that
-point takes effect at the same core edge. An RO value returned by a read is
-at most 4 ring cycles plus 4 core cycles old.
+The RW registers reach the core as one set, which the copy loads at one core
+edge. The core acts on the set from the next edge, and every value written
+before the set was taken takes effect at that same edge. The edge from which
+the core acts on a written value comes at most 4 ring cycles plus 4 core
+cycles plus 1 ns after byte 5 of the write frame leaves the node. An RO value returned by a read is at most 8 ring
+cycles old. Both bounds grow by any time in which ``clk_core`` is stopped,
+which is at most 10.97 ns for a rate switch (5 cycles of each PLL output).
+
+``CLEAR_COUNTS`` is carried in the set as a one-time request. Both counters
+become zero at the edge from which the core acts on the set that holds the
+clear, and count again from the next edge. A set with the enable cleared
+takes ``pi_ready`` low at that same edge, and a word that fails the stamp
+check is counted at the third core edge after the edge that accepts it,
+unless ingress holds it in its skid buffer. The copy of the RO values taken
+with that set holds the counts from before the clear. A read whose address
+byte arrives at least 13 ring cycles after byte 5 of the clear write (plus
+any ``clk_core`` stop) returns only the errors counted after the clear edge.
+An earlier read returns either that or the count from before the clear, and
+once a read has returned the cleared count no later read returns the count
+from before the clear.
 
 Collisions
 ----------
@@ -517,6 +553,57 @@ the old source plus 5 cycles of the new one. The neighbours on ``pi_`` and
 through a switch and no word is lost or duplicated. While ``core_rst_n`` is
 low the mux runs from ``pll_hi`` and ignores ``clk_sel``, and after release
 it switches to ``pll_lo`` if ``clk_sel`` is high.
+
+Counter clear
+~~~~~~~~~~~~~
+
+A ``CLEAR_COUNTS`` write clears both counters once, at the edge from which
+the core acts on the set that holds it (the clear edge). The outcomes where
+a clear meets another event are given below. ``ring_rst_n`` is held low for
+at least 30 ns, as the specification requires.
+
+.. list-table:: Counter clear outcomes
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - error and clear at the same core edge
+     - The clear wins. The counter reads zero after that edge, and the
+       error at that edge is not counted. A saturated counter is cleared
+       the same way. Errors at later edges are counted from zero.
+   * - two clear writes before the first reaches the core
+     - Writes taken into one set give one clear. A write that comes after
+       the set with an earlier clear was taken goes with the next set and
+       clears the counters again at that set's clear edge, which also clears
+       the errors counted between the two edges. No clear is lost, and none
+       is repeated by later copies. Ring frames are 6 ring cycles apart, so
+       two writes share a set only while ``clk_core`` is stopped.
+   * - clear and other RW fields in one set
+     - Each ring frame writes one register, so the enable written in bit 0
+       of the same ``CTRL`` frame, and every RW value written before the
+       set was taken, take effect at the clear edge.
+   * - clear in the first ring cycle after a ring reset
+     - The write is executed as any other write, and the clear goes with
+       the first set taken after it.
+   * - clear edge in the first core cycle after a core reset
+     - The copy keeps running through a core reset. A set with a clear that
+       the core loads during the reset has no effect beyond the reset. A
+       clear edge in the first cycle after release clears counters that are
+       still zero.
+   * - ring reset with a clear in flight
+     - A clear whose set the core has loaded before the reset reached it
+       keeps its effect, once. A clear not yet loaded is dropped, and the
+       sets copied after the reset hold no clear.
+   * - core reset with a clear in flight
+     - The clear edge comes as without the reset. If it falls after
+       release, the errors counted between release and the clear edge are
+       cleared.
+   * - rate switch with a clear in flight
+     - The clear takes effect once, at its clear edge, which the stop of
+       ``clk_core`` can delay by at most 10.97 ns.
+   * - RO copy after a clear
+     - The copy taken with the set that holds the clear carries the counts
+       from before the clear. Reads follow the rule under Registers.
 
 Core reset and a ring write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

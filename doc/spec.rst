@@ -157,11 +157,14 @@ and passes the pin. Datapath registers have no reset. Control registers are
 reset synchronously from the synchronized reset, because no ASAP7 scan
 flip-flop has an asynchronous clear.
 
-``core_rst_n`` and ``link_rst_n`` must stay low for at least 10 ns. The
-synchronizers that carry counts and handshakes have no reset and are
-flushed only by the clocks running during the pulse, so the pulse must cover
-a few periods of the slowest clock involved. A shorter ``link_rst_n`` pulse
-inside a core reset is tolerated.
+``core_rst_n`` and ``link_rst_n`` must stay low for at least 10 ns, and
+``ring_rst_n`` for at least 30 ns (three ``clk_ring`` cycles) with
+``clk_ring`` and ``clk_core`` running. A shorter ring reset can release the
+core side of the register copy before the ring side has cleared its
+request, which repeats the last copy. The synchronizers that carry counts
+and handshakes have no reset and are flushed only by the clocks running
+during the pulse, so the pulse must cover a few periods of the slowest clock
+involved. A shorter ``link_rst_n`` pulse inside a core reset is tolerated.
 
 The egress FIFO, the host FIFO, the force parser and the core side of the
 credit logic are in a joint reset. It is asserted when either ``core_rst_n``
@@ -549,6 +552,16 @@ a reset synchronizer in each domain. The copy therefore keeps running while
 the core is in reset, and the core has the current configuration in its
 first cycle after release. A ring reset returns the RW registers to their
 reset values, and the next copy carries them to the core.
+
+``CTRL.CLEAR_COUNTS`` rides in the same set as a one-time request. A write
+of it sets ``ring_clear`` on the ring side, the next round takes it into
+``config_hold`` and drops it, and the core registers it in ``clear_counts``
+at the edge that loads the set. ``STAMP_ERRORS`` and ``FORCE_DROPS`` are
+cleared at the next edge, the one from which the core acts on the set, and
+a clear wins over an error counted at that edge. The register is the
+counter-clear revision of the block (``REVISION`` reads 1), made as an ECO
+on the layout of release 1.1. Its outcomes at the ports are given in the
+interface description (Dunakeszi-SOE interface, Counter clear).
 
 Memories
 --------
