@@ -3,7 +3,9 @@ NETLIST ?= build/soe/6_final.v
 SIM_THREADS ?= 3
 SIM_TIMEOUT ?= 900
 SIM_SEED ?= 1
-SIM_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIM_DESIGN ?= design.json
+SIM_BENCH ?= tb/soe_tb.sv
+SIM_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SIM_DESIGN)"))["files"]))')
 
 SIM_CELLS = $(SIM_DIR)/cells.v
 SIM_WORK = $(SIM_DIR)/$(notdir $(basename $(NETLIST)))
@@ -74,7 +76,7 @@ SIM_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -j $(SIM_THREADS
 
 sim-rate-switch: sim-netlist $(SIM_CELLS)
 	$(SIM_VERILATOR) --top-module soe_tb --Mdir $(SIM_WORK)/rate -o bench \
-	  $(SIM_CELLS) $(NETLIST) tb/soe_tb.sv > $(SIM_WORK)/rate_build.log 2>&1 \
+	  $(SIM_CELLS) $(NETLIST) $(SIM_BENCH) > $(SIM_WORK)/rate_build.log 2>&1 \
 	  || { tail -30 $(SIM_WORK)/rate_build.log; exit 1; }
 	$(call sim_check,$(SIM_RUN) $(SIM_WORK)/rate/bench +test=rate_switch +period_ns=0.9434 \
 	  +verilator+seed+$(SIM_SEED) +verilator+rand+reset+2,$(SIM_WORK)/rate_switch.log,^[^-],^BENCH PASS)

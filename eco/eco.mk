@@ -1,0 +1,93 @@
+ECO_OUT := build/eco
+ECO_SRC := $(ECO_OUT)/src
+ECO_START := $(FLOW_OUT)/5_2_eco.odb
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+ECO_MAKE = $(MAKE) --no-print-directory FLOW_OUT=$(ECO_OUT) -o $(ECO_OUT)/5_2_eco.odb
+
+.PHONY: eco-src eco-synth eco-layout eco-timing eco-final eco-mutants check-eco-faults eco-bench
+
+eco-src: $(ECO_OUT)/src.digest
+eco-synth: $(ECO_OUT)/1_synth.v
+eco-layout: $(ECO_OUT)/5_2_eco.odb
+
+# the rules below belong to the released layout's make, not to the make of the ECO's folder
+ifneq ($(FLOW_OUT),$(ECO_OUT))
+
+eco_digest = mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/reports && \
+	{ sha256sum $(1); $(2) 2>&1 | head -1; } > $@.new && \
+	{ cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@; }
+
+eco_run = $(1) > $(ECO_OUT)/logs/$(2).log 2>&1 || { tail -40 $(ECO_OUT)/logs/$(2).log; exit 1; }
+
+# patched copies of the RTL and the bench
+$(ECO_OUT)/src.digest: FORCE
+	@$(call eco_digest,rtl/*.v tb/*.sv eco/design.json $(ECO_PATCHES),patch --version)
+	@if [ ! -f $(ECO_SRC)/applied ] || ! cmp -s $@ $(ECO_SRC)/applied; then \
+	  rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb $(ECO_SRC)/ && \
+	  for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done && \
+	  cp $@ $(ECO_SRC)/applied; \
+	fi
+
+# the patched RTL synthesized as the flow does, for the equivalence check
+$(ECO_OUT)/1_synth.digest: $(ECO_OUT)/src.digest FORCE
+	@$(call eco_digest,$(ECO_RTL) flow/synth.tcl,yosys -V)
+
+$(ECO_OUT)/1_synth.v: $(ECO_OUT)/1_synth.digest
+	$(call eco_run,FLOW_OUT=$(ECO_OUT) RTL_FILES="$(ECO_RTL)" yosys -c flow/synth.tcl,1_synth)
+
+# the change on the routed and repaired database of the start, before fill
+$(ECO_OUT)/5_2_eco.digest: $(ECO_START) FORCE
+	@$(call eco_digest,$< $(FLOW_SETUP) eco/change.tcl,openroad -version)
+
+$(ECO_OUT)/5_2_eco.odb: $(ECO_OUT)/5_2_eco.digest
+	$(call eco_run,ECO_START=$(ECO_START) FLOW_OUT=$(ECO_OUT) $(FLOW_OPENROAD) eco/change.tcl,5_2_change)
+
+# timing of the start and of the change in every mode, setup at SS and hold at FF, timed as the
+# final report does; a negative slack after the change stops the stage
+ECO_TIMING_LABELS := start change
+ECO_TIMING := $(foreach label,$(ECO_TIMING_LABELS),$(foreach mode,FULL REDUCED SHIFT,$(foreach corner,SS FF,$(ECO_OUT)/reports/5_2_timing_$(label)_$(mode)_$(corner).rpt)))
+eco_timing_db = $(if $(filter start,$(1)),$(ECO_START),$(ECO_OUT)/5_2_eco.odb)
+
+$(ECO_OUT)/reports/5_2_timing_%.spef: $(ECO_OUT)/5_2_eco.odb eco/timing.tcl
+	$(call eco_run,ECO_DB=$(call eco_timing_db,$*) ECO_SPEF=$@ FLOW_MODE=extract FLOW_OUT=$(ECO_OUT) \
+	  $(FLOW_OPENROAD) eco/timing.tcl,5_2_timing_$*_extract)
+
+.SECONDEXPANSION:
+$(ECO_TIMING): $(ECO_OUT)/reports/5_2_timing_%.rpt: $(ECO_OUT)/reports/5_2_timing_$$(word 1,$$(subst _, ,$$*)).spef
+	$(call eco_run,ECO_DB=$(call eco_timing_db,$(word 1,$(subst _, ,$*))) ECO_SPEF=$< ECO_LABEL=$(word 1,$(subst _, ,$*)) \
+	  ECO_REPORT=$@ FLOW_MODE=$(word 2,$(subst _, ,$*)) ECO_CORNER=$(word 3,$(subst _, ,$*)) FLOW_OUT=$(ECO_OUT) FLOW_THREADS=1 \
+	  openroad -no_init -no_splash -exit -threads 1 eco/timing.tcl,5_2_timing_$*)
+
+$(ECO_OUT)/reports/5_2_timing.rpt: $(ECO_TIMING)
+	@grep -h "slack" $^ | grep -v "^ " | grep "ps$$" | tee $@.new
+	@if grep -h "^change .* worst slack" $^ | awk '{ if ($$(NF-1) < 0) bad = 1 } END { exit !bad }'; then \
+	  echo "FAIL negative slack after the change"; exit 1; fi
+	@mv $@.new $@
+
+eco-timing: $(ECO_OUT)/reports/5_2_timing.rpt
+
+# fill, GDS, hand-off views and the final report, by the stages of the start's own flow in one
+# make of the ECO's folder
+eco-final: $(ECO_OUT)/reports/5_2_timing.rpt
+	$(ECO_MAKE) final views report
+
+# mutants of the counter clear against the ECO's ring_clear run, outside CI
+eco-mutants: $(ECO_OUT)/src.digest $(SIM_CELLS)
+	eco/mutants.sh $(ECO_OUT)/mutants $(SIM_CELLS)
+
+# the mutant run on a damaged input: a mutant that only changes a comment, with no survivor
+# listed, must fail it
+check-eco-faults: $(ECO_OUT)/src.digest $(SIM_CELLS)
+	@MUTANT_DIR=tests/faults/eco_mutants eco/mutants.sh $(ECO_OUT)/mutant_fault $(SIM_CELLS) > $(ECO_OUT)/mutant_fault.log 2>&1; \
+	status=$$?; grep "^FAIL\|^mutants" $(ECO_OUT)/mutant_fault.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL comment_only survived" $(ECO_OUT)/mutant_fault.log; then \
+	  echo "fault eco_mutants comment_only: caught by eco-mutants"; \
+	else \
+	  echo "fault eco_mutants comment_only: not caught by eco-mutants"; exit 1; \
+	fi
+
+eco-bench: $(ECO_OUT)/src.digest
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench
+
+endif
