@@ -50,16 +50,28 @@ $(FLOW_OUT)/6_final_gds.digest: $(FLOW_OUT)/6_final.odb FORCE
 $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final_gds.digest
 	$(call flow_run,$(PYTHON_EXE) flow/gds.py,6_final_gds)
 
-# timing of the final database on extracted parasitics, one session for each mode
+# timing of the final database as sign-off times it, one session for each mode and corner
+# The three corners of a mode run side by side on one thread each, as sign-off runs them.
 .PHONY: report
-report: $(FLOW_OUT)/reports/6_report_SHIFT.rpt
+report: $(FLOW_OUT)/reports/6_report.rpt
 
 $(FLOW_OUT)/6_report.digest: $(FLOW_OUT)/6_final.odb FORCE
-	@$(call flow_digest,$< $(FLOW_SETUP) $(FLOW_SDC) flow/report.tcl,openroad -version)
+	@$(call flow_digest,$< flow/corner.tcl $(FLOW_SDC) flow/report.tcl,openroad -version)
 
-$(FLOW_OUT)/reports/6_report_SHIFT.rpt: $(FLOW_OUT)/6_report.digest
+$(FLOW_OUT)/reports/6_report.rpt: $(FLOW_OUT)/6_report.digest
+	@rm -f $@ $@.new $(FLOW_OUT)/6_report.spef $(FLOW_OUT)/reports/6_report_*_*.rpt
+	@FLOW_MODE=extract $(FLOW_OPENROAD) flow/report.tcl > $(FLOW_OUT)/logs/6_report_extract.log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/logs/6_report_extract.log; exit 1; }
 	@for mode in FULL REDUCED SHIFT; do \
-	  FLOW_MODE=$$mode $(FLOW_OPENROAD) flow/report.tcl > $(FLOW_OUT)/logs/6_report_$$mode.log 2>&1 \
-	    || { tail -20 $(FLOW_OUT)/logs/6_report_$$mode.log; exit 1; }; \
-	  grep -h "worst slack" $(FLOW_OUT)/reports/6_report_$$mode.rpt | sed "s/^/$$mode /"; \
+	  for corner in SS TT FF; do \
+	    FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_THREADS=1 \
+	      openroad -no_init -no_splash -exit -threads 1 flow/report.tcl > $(FLOW_OUT)/logs/6_report_$${mode}_$$corner.log 2>&1 & \
+	  done; \
+	  wait; \
+	  for corner in SS TT FF; do \
+	    test -f $(FLOW_OUT)/reports/6_report_$${mode}_$$corner.rpt \
+	      || { tail -20 $(FLOW_OUT)/logs/6_report_$${mode}_$$corner.log; exit 1; }; \
+	    grep -h "worst slack" $(FLOW_OUT)/reports/6_report_$${mode}_$$corner.rpt | tee -a $@.new; \
+	  done; \
 	done
+	@mv $@.new $@
