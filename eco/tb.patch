@@ -70,7 +70,16 @@
        if (fr_fill == 0) begin
          fr_base[fr_count] = sent_total;
          fr_len[fr_count] = frame_words;
-@@ -2544,6 +2556,760 @@
+@@ -1346,6 +1358,8 @@
+       lane_index[l] = l;
+     end
+     core_cycles(8);
++    // an acknowledgment noted from the random state before reset is not one of a swap
++    ack_complete = 1'b0;
+     armed = 1'b1;
+     $display("LANES %0d", lanes);
+   endtask
+@@ -2544,6 +2558,760 @@
      drain(10000.0);
    endtask
  
@@ -831,7 +840,7 @@
    // watchdog
    real watchdog_ns = 200000.0;
  
-@@ -2598,7 +3364,12 @@
+@@ -2598,7 +3366,12 @@
        "force_tables": run_force_tables();
        "force_latency": run_force_latency();
        "credit_starve": run_credit_starve();
