@@ -12,12 +12,19 @@ registers and the rules behind them are given in the interface description
 (Dunakeszi-SOE interface) and the specification (Dunakeszi-SOE
 specification).
 
-Every layout figure in this manual comes from the layout of record,
-route-l1f (run record "Sixth routed layout (route-l1f)"). Figures
-described as measured were printed by the project's port-latency script on
-that run's routed database and SPEF, as given in Refreshing the figures.
-The sign-off command passes the block in every mode, and the items that it
-does not judge are listed in Known limits.
+Every layout figure in this manual comes from route-l1f (run record "Sixth
+routed layout (route-l1f)"), the layout of release 1.1. Figures described
+as measured were printed by the project's port-latency script on that run's
+routed database and SPEF, as given in Refreshing the figures. The layout
+handed over from release 1.2 is eco-clear (run record "Counter-clear ECO
+(eco-clear)"), which is route-l1f with 54 cells added near the register
+ring node and no cell, pin or clock tree branch moved. The same script on
+eco-clear gives every figure of this manual within 0.3 ps, the largest
+change being the mean ``clk_ring`` arrival (0.3 ps later), so the tables
+stand for both layouts. Its scan chains differ as given under Scan and test
+modes. The sign-off command passes route-l1f in every mode, and eco-clear
+in every check but the ECO's own nets-rerouted goal. The items that it does
+not judge are listed in Known limits.
 
 Pins
 ----
@@ -340,11 +347,12 @@ Port budgets
 ------------
 
 The port delays of the block's SDC are fractions of the port's own clock
-period, or a fixed 4 ns on the ring ports and in SHIFT. They are counted from the mean arrival of that clock at the
-block's registers, not from the clock pin, so the block's clock insertion
-is not part of them. Each SDC takes the register nearest the mean at every
-corner as the reference pin of its input and output delays. Every minimum
-delay is zero. The chip's share of each path is the external delay below.
+period, or a fixed 4 ns on the ring ports and in SHIFT. They are counted
+from the mean arrival of that clock at the block's registers, not from the
+clock pin, so the block's clock insertion is not part of them. Each SDC
+takes the register nearest the mean at every corner as the reference pin of
+its input and output delays. Every minimum delay is zero. The chip's share
+of each path is the external delay below.
 
 .. list-table:: External delays, the chip's share
    :header-rows: 1
@@ -744,6 +752,10 @@ mode of the SDC times capture.
      - ``clk_ring``
      - 200
 
+In eco-clear, chain 2 has 1,688 flip-flops (``clear_counts`` added) and
+chain 7 has 202 (``ring_clear`` and ``config_hold[26]`` added), as the
+scan-shift simulation of eco-clear found.
+
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and every flip-flop
 of a chain is clocked from the chain's root. In SHIFT each root gets a
 clock of its own generated from ``scan_clk``, and the chain's ports are
@@ -786,7 +798,9 @@ Known limits
 ------------
 
 The sign-off verdict of route-l1f is SIGNOFF PASS in FULL, REDUCED and
-SHIFT, and the project's own checks pass on it. The complete list of open items is kept in the project overview
+SHIFT, and the project's own checks pass on it. eco-clear passes every
+sign-off check but the ECO's own goal on rerouted nets, and every own
+check. The complete list of open items is kept in the project overview
 (Dunakeszi-SOE, Status), with each one and its cause in the sign-off's
 pending list. The items that matter for integration are these.
 

@@ -221,6 +221,17 @@ given separately.
      - 43,166 + 4,428 taps
      - 7,454 cells (sign-off)
      - :doc:`route_l1f`
+   * - eco-clear
+     - 1
+     - the counter-clear ECO on route-l1f's routed database (``make eco-layout``, then fill, GDS and views), whole sign-off run of ``soe-eco``, own checks
+     - +1.97 (sign-off)
+     - 0
+     - +4.2 (sign-off)
+     - 0
+     - 0 markers, sign-off drc and lvs passed
+     - 43,220 + 4,428 taps
+     - 7,459 cells (sign-off)
+     - :doc:`eco_clear`
 
 The bench, mutant and model-checking runs are recorded in
 :doc:`bench_bringup`, :doc:`bench_results` and :doc:`protocol_models`.
