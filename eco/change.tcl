@@ -3,12 +3,6 @@ read_db $::env(ECO_START)
 set block [ord::get_db_block]
 set db [ord::get_db]
 source $platform/setRC.tcl
-set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-
-# the router keeps the start's guides and takes back only the nets that change below
-global_route -start_incremental
-
 # queries
 proc find_inst {name} {
   set inst [$::block findInst $name]
@@ -36,6 +30,21 @@ proc find_net {name} {
     error "no net $name"
   }
   return $net
+}
+
+# the output of the one buffer that an input port drives
+proc port_buffer {port} {
+  set loads {}
+  foreach iterm [[[$::block findBTerm $port] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set master [[[[lindex $loads 0] getInst] getMaster] getName]
+  if {[llength $loads] != 1 || ![string match BUF* $master]} {
+    error "$port does not drive one buffer"
+  }
+  return [pin_net [[lindex $loads 0] getInst] Y]
 }
 
 # The reset net of a domain is the output of the cell that merges its synchronizer's stage 2
@@ -119,10 +128,7 @@ proc insert_in_chain {before name output} {
 
 # ring-side sources
 set node u_regs.u_ring_node
-set valid [pin_net [find_inst input3586] Y]
-if {[[[find_inst input3586] findITerm A] getNet] ne [[$block findBTerm rg_in_valid] getNet]} {
-  error "input3586 does not buffer rg_in_valid"
-}
+set valid [port_buffer rg_in_valid]
 set execute_n [register_out $node.execute_reg]
 set execute_read_n [register_out $node.execute_read_reg]
 for {set bit 0} {$bit < 3} {incr bit} {
@@ -256,15 +262,13 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# routing: the touched nets lose their wires and are routed again
+# the touched nets lose their wires, and eco/route_held.py routes them with every other net held
 foreach net $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_report_file $out/reports/5_2_change_congestion.rpt
-detailed_route -output_drc $out/reports/5_2_change_drc.rpt -drc_report_iter_step 5 -verbose 1 -save_guide_updates
 
 # record
 set report [open $out/reports/5_2_change.rpt w]
@@ -273,18 +277,14 @@ foreach inst $added {
   lassign [$inst getLocation] x y
   puts $report [format "  %-36s %-22s %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
-puts $report "nets rerouted [llength $touched]"
-foreach net [lsort [lmap net $touched {$net getName}]] {
-  puts $report "  $net"
+set names [lsort [lmap net $touched {$net getName}]]
+puts $report "nets rerouted [llength $names]"
+foreach name $names {
+  puts $report "  $name"
 }
-set markers 0
-set file [open $out/reports/5_2_change_drc.rpt]
-foreach line [split [read $file] \n] {
-  if {[string match "violation type*" [string trim $line]]} {
-    incr markers
-  }
-}
-close $file
-puts $report "router markers $markers"
 close $report
-write_db $out/5_2_eco.odb
+set file [open $out/5_2_change_nets.txt w]
+puts $file [join $names \n]
+close $file
+write_def $out/5_2_change_placed.def
+write_db $out/5_2_change_placed.odb

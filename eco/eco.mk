@@ -36,12 +36,25 @@ $(ECO_OUT)/1_synth.digest: $(ECO_OUT)/src.digest FORCE
 $(ECO_OUT)/1_synth.v: $(ECO_OUT)/1_synth.digest
 	$(call eco_run,FLOW_OUT=$(ECO_OUT) RTL_FILES="$(ECO_RTL)" yosys -c flow/synth.tcl,1_synth)
 
-# the change on the routed and repaired database of the start, before fill
+# the change on the routed and repaired database of the start, before fill: the edit, the
+# touched nets routed with every other net held, and their wiring spliced into the edited database
+ECO_ROUTE := eco/change.tcl eco/route_held.py eco/splice.py eco/def_wires.py
+ECO_PYTHON = openroad -python -no_init -no_splash -exit -threads $(FLOW_THREADS)
+
 $(ECO_OUT)/5_2_eco.digest: $(ECO_START) FORCE
-	@$(call eco_digest,$< $(FLOW_SETUP) eco/change.tcl,openroad -version)
+	@$(call eco_digest,$< $(FLOW_SETUP) $(ECO_ROUTE),openroad -version)
 
 $(ECO_OUT)/5_2_eco.odb: $(ECO_OUT)/5_2_eco.digest
 	$(call eco_run,ECO_START=$(ECO_START) FLOW_OUT=$(ECO_OUT) $(FLOW_OPENROAD) eco/change.tcl,5_2_change)
+	$(call eco_run,FLOW_OUT=$(ECO_OUT) $(ECO_PYTHON) eco/route_held.py,5_2_route_held)
+	$(call eco_run,FLOW_OUT=$(ECO_OUT) $(ECO_PYTHON) eco/splice.py,5_2_splice)
+
+# diagnosis, outside make signoff: the routing steps of release 1.2's change (incremental global
+# route, then detailed route) on the start with no edit, with DEFs and guides before and after
+.PHONY: eco-route-check
+eco-route-check: $(ECO_START)
+	@mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/route-check/reports
+	$(call eco_run,ECO_START=$(ECO_START) FLOW_OUT=$(ECO_OUT)/route-check $(FLOW_OPENROAD) eco/route_check.tcl,route_check)
 
 # timing of the start and of the change in every mode, setup at SS and hold at FF, timed as the
 # final report does; a negative slack after the change stops the stage
