@@ -58,6 +58,9 @@ ci-floorplan: build/soe/3_place.odb
 SIGNOFF_ARGS ?=
 OWN_CHECKS = check-floorplan check-util check-slvt check-clocks check-mux-phase sim-scan sim-xprop sim-rate-switch sim-rate-switch-timed
 
+# checks of the counter clear, on the ECO layout alone: the released RTL has no clear
+OWN_CHECKS_ECO = sim-force-drops
+
 # the own checks' settings for a layout folder and its sign-off name (sign-off's own extraction,
 # one SPEF for each corner)
 own_check_vars = FLOORPLAN_ODB=$(1)/6_final.odb SCAN_STAGE=stitched UTIL_ODB=$(1)/6_final.odb \
@@ -75,8 +78,9 @@ signoff: final views report eco-synth eco-final
 	  if $(SIGNOFF) run $$config $(SIGNOFF_ARGS); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "sign-off run $$config failed"; fi; \
 	done; \
 	for layout in RELEASED ECO; do \
-	  if [ $$layout = RELEASED ]; then vars="$(OWN_VARS_RELEASED)"; else vars="$(OWN_VARS_ECO)"; fi; \
-	  for step in $(OWN_CHECKS); do \
+	  if [ $$layout = RELEASED ]; then vars="$(OWN_VARS_RELEASED)"; steps="$(OWN_CHECKS)"; \
+	  else vars="$(OWN_VARS_ECO)"; steps="$(OWN_CHECKS) $(OWN_CHECKS_ECO)"; fi; \
+	  for step in $$steps; do \
 	    echo "$$step on the $$layout layout"; \
 	    if $(MAKE) --no-print-directory $$step $$vars; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "step $$step failed on the $$layout layout"; fi; \
 	  done; \

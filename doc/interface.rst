@@ -571,6 +571,14 @@ at least 30 ns, as the specification requires.
      - The clear wins. The counter reads zero after that edge, and the
        error at that edge is not counted. A saturated counter is cleared
        the same way. Errors at later edges are counted from zero.
+   * - word held in the ingress skid buffer at the clear edge
+     - Ingress holds a word only while the active frame is complete, and
+       at most one, the word accepted at the edge at which the frame
+       completed. That word becomes word 0 of the next frame, which the
+       stamp check skips. It is therefore counted neither before nor after
+       the clear, whatever its stamp. Word 1 of that frame is checked
+       against the held word, and a failure there is counted after the
+       clear.
    * - two clear writes before the first reaches the core
      - Writes taken into one set give one clear. A write that comes after
        the set with an earlier clear was taken goes with the next set and

@@ -5,7 +5,8 @@ ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 ECO_MAKE = $(MAKE) --no-print-directory FLOW_OUT=$(ECO_OUT) -o $(ECO_OUT)/5_2_eco.odb
 
-.PHONY: eco-src eco-synth eco-layout eco-timing eco-final eco-mutants check-eco-faults eco-bench
+.PHONY: eco-src eco-synth eco-layout eco-timing eco-final eco-mutants check-eco-faults eco-bench sim-force-drops \
+	check-force-drops-faults
 
 eco-src: $(ECO_OUT)/src.digest
 eco-synth: $(ECO_OUT)/1_synth.v
@@ -89,5 +90,58 @@ check-eco-faults: $(ECO_OUT)/src.digest $(SIM_CELLS)
 
 eco-bench: $(ECO_OUT)/src.digest
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench
+
+# FORCE_DROPS driven past saturation and cleared, by the bench's force_drops run on the patched
+# RTL and on NETLIST (the ECO's own netlist unless NETLIST is given). It stays outside the
+# sign-off bench, which holds twelve runs at most, all of them taken.
+FORCE_DROPS_DIR ?= $(ECO_OUT)/force_drops
+FORCE_DROPS_ON ?= rtl netlist
+FORCE_DROPS_RTL_DIR ?= $(ECO_SRC)/rtl
+FORCE_DROPS_NETLIST = $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(ECO_OUT)/6_final.v)
+
+# A run passes only when it ends with BENCH PASS and has shown the saturated count.
+define force_drops_run
+	@echo "force drops on $(2)"
+	@mkdir -p $(FORCE_DROPS_DIR)
+	@$(SIM_VERILATOR) --top-module soe_tb --Mdir $(FORCE_DROPS_DIR)/$(1) -o bench $(SIM_CELLS) $(3) \
+	  $(ECO_SRC)/tb/soe_tb.sv > $(FORCE_DROPS_DIR)/$(1)_build.log 2>&1 \
+	  || { tail -30 $(FORCE_DROPS_DIR)/$(1)_build.log; echo "FAIL force drops on $(2): bench not built"; exit 1; }
+	@start=$$(date +%s); \
+	$(SIM_RUN) $(FORCE_DROPS_DIR)/$(1)/bench +test=force_drops +period_ns=0.9434 +verilator+seed+$(SIM_SEED) \
+	  +verilator+rand+reset+2 > $(FORCE_DROPS_DIR)/$(1).log 2>&1; status=$$?; \
+	seconds=$$(($$(date +%s) - start)); \
+	grep -E '^(FORCE_DROPS|BENCH)' $(FORCE_DROPS_DIR)/$(1).log; \
+	last=$$(grep -v '^- ' $(FORCE_DROPS_DIR)/$(1).log | grep -v '^$$' | tail -1); \
+	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && grep -q '^FORCE_DROPS 65535 after' $(FORCE_DROPS_DIR)/$(1).log; then \
+	  echo "PASS force drops on $(2), $$seconds s"; \
+	else \
+	  echo "FAIL force drops on $(2): exit status $$status after $$seconds s"; exit 1; \
+	fi
+endef
+
+sim-force-drops: $(ECO_OUT)/src.digest $(SIM_CELLS)
+	$(if $(filter rtl,$(FORCE_DROPS_ON)),$(call force_drops_run,rtl,the patched RTL,$(subst $(ECO_SRC)/rtl,$(FORCE_DROPS_RTL_DIR),$(ECO_RTL))))
+	$(if $(filter netlist,$(FORCE_DROPS_ON)),@test -f $(FORCE_DROPS_NETLIST) || { echo "FAIL force drops: netlist $(FORCE_DROPS_NETLIST) not found"; exit 1; })
+	$(if $(filter netlist,$(FORCE_DROPS_ON)),$(call force_drops_run,netlist,$(FORCE_DROPS_NETLIST),$(FORCE_DROPS_NETLIST)))
+
+# the force drops run on the patched RTL with one defect in the count, expected to fail
+FORCE_DROPS_FAULTS := $(basename $(notdir $(wildcard tests/faults/force_drops/*.patch)))
+
+check-force-drops-faults: $(ECO_OUT)/src.digest $(SIM_CELLS)
+	@caught=0; \
+	for fault in $(FORCE_DROPS_FAULTS); do \
+	  dir=$(ECO_OUT)/force_drops_faults/$$fault; rm -rf $$dir; mkdir -p $$dir; cp -r $(ECO_SRC)/rtl $$dir/; \
+	  patch -s -p1 -d $$dir < tests/faults/force_drops/$$fault.patch || { echo "FAIL fault $$fault does not apply"; exit 1; }; \
+	  $(MAKE) --no-print-directory sim-force-drops FORCE_DROPS_ON=rtl FORCE_DROPS_RTL_DIR=$$dir/rtl \
+	    FORCE_DROPS_DIR=$$dir/run > $$dir/check.log 2>&1; status=$$?; \
+	  grep "^BENCH FAIL\|^FAIL" $$dir/check.log | head -2; \
+	  if [ $$status -ne 0 ] && grep -q "^BENCH FAIL: FORCE_DROPS" $$dir/check.log; then \
+	    echo "fault force_drops $$fault: caught by sim-force-drops"; caught=$$((caught + 1)); \
+	  else \
+	    echo "fault force_drops $$fault: not caught by sim-force-drops"; \
+	  fi; \
+	done; \
+	echo "force drops faults: $$caught of $(words $(FORCE_DROPS_FAULTS)) caught"; \
+	[ $$caught -eq $(words $(FORCE_DROPS_FAULTS)) ] && [ $$caught -gt 0 ]
 
 endif

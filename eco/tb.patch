@@ -79,7 +79,7 @@
      armed = 1'b1;
      $display("LANES %0d", lanes);
    endtask
-@@ -2544,6 +2558,760 @@
+@@ -2544,6 +2558,914 @@
      drain(10000.0);
    endtask
  
@@ -624,6 +624,73 @@
 +    expect_errors($sformatf("after a core reset of %0.1f ns with a clear in flight", length));
 +  endtask
 +
++  // clear edge while ingress holds the word accepted at the edge that completed the frame.
++  // the held word repeats the stamp of the frame's last word, but it becomes word 0 of the
++  // next frame, which is not checked. word 1 repeats the held word's stamp and is counted.
++  task automatic held_word_clear();
++    int first;
++    int swap;
++    int held_edge;
++    int swap_at;
++    real written;
++    real limit;
++    logic [31:0] stamp;
++    logic [31:0] value;
++
++    wait_ingress_idle();
++    master_config(8'h02, 32'h8);
++    frame_words = 8;
++    start_ack_delays(400.0);
++    stamp = 32'd5000;
++    for (int i = 0; i < 16; i++) begin
++      if (i != 2 && i != 8 && i != 9)
++        stamp = stamp + 1;
++      explicit_word.push_back({stamp, random_data()});
++    end
++    src_mode = 3;
++    first = sent_total;
++    swap = swaps_seen;
++    send_frames(2);
++
++    // clear written once the word after the frame is held
++    while (sent_total <= first + 8)
++      core_cycles(1);
++    held_edge = sb_edge[first + 8];
++    master_send(8'h01, 32'h3);
++    written = ring_rise_time;
++    drops_model = 0;
++    while (swaps_seen < swap + 2)
++      core_cycles(4);
++    wait_frames(20000.0);
++    index_words();
++
++    swap_at = swap_edge[swap % MAX_FRAMES];
++    limit = written + 10.0 + 40.0 + 4.0 * (clk_sel ? 1.25 : hi_period) + 1.0;
++    if (!sb_first[first + 8] || sb_first[first + 9] || explicit_word.size() != 0)
++      fail("held word: frames not made of the explicit words");
++    if (cycle_time[held_edge] >= written || cycle_time[swap_at] <= limit || sb_edge[first + 9] <= swap_at)
++      fail($sformatf("held word: accepted %0.3f ns, swap edge %0.3f ns after byte 5 of the clear write, latest clear edge %0.3f ns",
++                     cycle_time[held_edge] - written, cycle_time[swap_at] - written, limit - written));
++    if (errors_at(held_edge) == 0)
++      fail("held word: no count to clear");
++    clear_edges.push_back(edge_at(limit));
++
++    repeat (14) @(posedge clk_ring);
++    master_read(8'h12, value);
++    if (value == 32'd2)
++      fail("held word: STAMP_ERRORS 2, the word held at the clear edge was counted after the clear");
++    if (value != 32'd1)
++      fail($sformatf("held word: STAMP_ERRORS %0d after the clear, expected 1 for word 1 of the next frame", value));
++    expect_errors("after a clear with a word held");
++    $display("held word: accepted %0d edges before byte 5 of the clear write, swap edge %0.1f ns after it, STAMP_ERRORS %0d",
++             edge_at(written) - held_edge, cycle_time[swap_at] - written, value);
++
++    start_ack_delays(1.0);
++    src_mode = 2;
++    master_config(8'h02, 32'h100);
++    frame_words = 256;
++  endtask
++
 +  task automatic run_clear_counts(input bit saturate);
 +    logic [31:0] value;
 +    real written;
@@ -754,6 +821,24 @@
 +             offset_counted[6]);
 +    expect_errors("after the clear trials");
 +
++    held_word_clear();
++
++    // CTRL read right after a clear write, at eight offsets from the copy round
++    for (int k = 0; k < 8; k++) begin
++      burst_frame(2'd0, 8'h01, 32'h3);
++      burst_frame(2'd1, 8'h01, 32'h0);
++      burst_gap(k);
++    end
++    master_access(4);
++    for (int k = 0; k < 8; k++)
++      if (burst_data(2 * k + 1) != 32'h1)
++        fail($sformatf("CTRL reads %08h right after a write of 3 (pair %0d)", burst_data(2 * k + 1), k));
++    repeat (8) @(posedge clk_ring);
++    clear_edges.push_back(cyc);
++    drops_model = 0;
++    expect_errors("after clear writes with CTRL reads");
++    expect_drops("after clear writes with CTRL reads");
++
 +    // two clear writes
 +    for (int k = 0; k < 3; k++) begin
 +      double_clear(k == 0 ? -1.0 : k == 1 ? 3.0 : 17.0);
@@ -837,10 +922,88 @@
 +    wait (clear_done);
 +  endtask
 +
++  // force drops to saturation and a clear of the saturated count
++  int drops_sent = 0;
++
++  // the packet table is reused once the host side is idle, because no table of this run is
++  // committed
++  task automatic drop_stream(input int count);
++    for (int k = 0; k < count; k++) begin
++      if (pk_total == MAX_PACKETS) begin
++        wait_host_idle(20000.0);
++        pk_total = 0;
++        hs_next = 0;
++      end
++      case (drops_sent % 4)
++        0: void'(add_table(1, 1, 8'h3c, 1'b0));
++        1: void'(add_table(0, 0, 8'hf0, 1'b0));
++        2: void'(add_table(257, 0, 8'hf0, 1'b0));
++        default: void'(add_table(2, 1, 8'hf0, 1'b0));
++      endcase
++      drops_sent++;
++    end
++    wait_host_idle(20000.0);
++    core_cycles(40);
++    repeat (14) @(posedge clk_ring);
++  endtask
++
++  task automatic expect_force_drops(input int expected, input string what);
++    logic [31:0] value;
++    master_read(8'h13, value);
++    if (value !== expected)
++      fail($sformatf("FORCE_DROPS %0d %s, expected %0d", value, what, expected));
++  endtask
++
++  task automatic run_force_drops();
++    real start;
++
++    master_expect(8'h05, 32'h1, "REVISION");
++    master_expect(8'h13, 32'h0, "FORCE_DROPS after the core reset");
++    start = $realtime;
++
++    // saturation
++    drop_stream(65530);
++    expect_force_drops(65530, "after 65,530 dropped packets");
++    drop_stream(5);
++    expect_force_drops(65535, "after 65,535 dropped packets");
++    drop_stream(5);
++    expect_force_drops(65535, "after 65,540 dropped packets");
++    drop_stream(60);
++    expect_force_drops(65535, "after 65,600 dropped packets");
++    $display("FORCE_DROPS 65535 after %0d dropped packets, %0.1f us", drops_sent, ($realtime - start) / 1000.0);
++
++    // clear, then counting from zero
++    master_send(8'h01, 32'h3);
++    repeat (10) @(posedge clk_ring);
++    expect_force_drops(0, "13 ring cycles after a clear");
++    master_expect(8'h01, 32'h1, "CTRL after a write of 3");
++    drop_stream(7);
++    expect_force_drops(7, "after 7 packets dropped after the clear");
++    master_expect(8'h12, 32'h0, "STAMP_ERRORS");
++  endtask
++
++  bit drops_request = 1'b0;
++  bit drops_done = 1'b0;
++
++  initial begin
++    wait (drops_request);
++    run_force_drops();
++    drops_done = 1'b1;
++  end
++
    // watchdog
    real watchdog_ns = 200000.0;
  
-@@ -2598,7 +3366,12 @@
+@@ -2576,6 +3498,8 @@
+     end
+     if (!$value$plusargs("test=%s", test_name))
+       test_name = "workload";
++    if (test_name == "force_drops")
++      watchdog_ns = 400000.0;
+     if (!$value$plusargs("inject=%s", inject))
+       inject = "";
+     if ($value$plusargs("seed=%d", seed))
+@@ -2598,7 +3522,16 @@
        "force_tables": run_force_tables();
        "force_latency": run_force_latency();
        "credit_starve": run_credit_starve();
@@ -851,6 +1014,10 @@
 +          clear_counts(1'b1);
 +      end
 +      "clear_counts": clear_counts(1'b1);
++      "force_drops": begin
++        drops_request = 1'b1;
++        wait (drops_done);
++      end
        "rate_switch": run_rate_switch();
        "force_edges": run_force_edges();
        default: fail($sformatf("unknown test %s", test_name));
