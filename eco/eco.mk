@@ -5,7 +5,8 @@ ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 ECO_MAKE = $(MAKE) --no-print-directory FLOW_OUT=$(ECO_OUT) -o $(ECO_OUT)/5_2_eco.odb
 
-.PHONY: eco-src eco-synth eco-layout eco-timing eco-final eco-mutants check-eco-faults eco-bench
+.PHONY: eco-src eco-synth eco-layout eco-timing eco-final eco-mutants check-eco-faults eco-formal \
+	check-eco-formal-faults eco-bench
 
 eco-src: $(ECO_OUT)/src.digest
 eco-synth: $(ECO_OUT)/1_synth.v
@@ -85,6 +86,46 @@ check-eco-faults: $(ECO_OUT)/src.digest $(SIM_CELLS)
 	  echo "fault eco_mutants comment_only: caught by eco-mutants"; \
 	else \
 	  echo "fault eco_mutants comment_only: not caught by eco-mutants"; exit 1; \
+	fi
+
+# the surviving mutant against the patched RTL by proof, in a miter of the register ring's logic
+FORMAL_OUT := $(ECO_OUT)/formal
+FORMAL_FAULT_OUT := $(ECO_OUT)/formal-fault
+FORMAL_MUTANT := eco/mutants/ring_clear_no_reset.patch
+
+# The mutant's modules get their own names, so that both copies elaborate in one design.
+$(FORMAL_OUT)/mutant/applied: $(ECO_OUT)/src.digest $(FORMAL_MUTANT)
+	@rm -rf $(FORMAL_OUT)/mutant && mkdir -p $(FORMAL_OUT)/mutant && cp -r $(ECO_SRC)/rtl $(FORMAL_OUT)/mutant/
+	@patch -s -p1 -d $(FORMAL_OUT)/mutant < $(FORMAL_MUTANT)
+	@sed -i -E 's/\bsoe_(regs|ring_node|sync|rst_sync)\b/&_mutant/g' \
+	  $(addprefix $(FORMAL_OUT)/mutant/rtl/,soe_regs.v soe_ring_node.v soe_sync.v soe_rst_sync.v)
+	@touch $@
+
+formal_result = grep "summary: .*returned\|summary: .*failed assertion\|summary: .*reached cover\|summary: Elapsed clock\|DONE" $(1)
+
+# the proof under 30 ns ring resets, then covers showing that a clear can still meet a later ring reset
+eco-formal: $(FORMAL_OUT)/mutant/applied
+	@mkdir -p $(FORMAL_OUT)
+	@status=0; \
+	sby -f -d $(FORMAL_OUT)/spec eco/formal/ring_clear.sby spec > $(FORMAL_OUT)/spec.log 2>&1; \
+	$(call formal_result,$(FORMAL_OUT)/spec.log); \
+	grep -q "DONE (PASS, rc=0)" $(FORMAL_OUT)/spec.log && grep -q "(abc pdr) returned PASS" $(FORMAL_OUT)/spec.log || status=1; \
+	sby -f -d $(FORMAL_OUT)/reach eco/formal/ring_clear.sby reach > $(FORMAL_OUT)/reach.log 2>&1; \
+	$(call formal_result,$(FORMAL_OUT)/reach.log); \
+	grep -q "DONE (PASS, rc=0)" $(FORMAL_OUT)/reach.log && [ $$(grep -c "reached cover statement" $(FORMAL_OUT)/reach.log) -eq 2 ] || status=1; \
+	if [ $$status -eq 0 ]; then echo "eco-formal: ring_clear_no_reset proved equal at every output under 30 ns ring resets"; \
+	else echo "FAIL eco-formal: no proof (logs in $(FORMAL_OUT))"; exit 1; fi
+
+# the proof with later ring resets of any length, which must fail
+check-eco-formal-faults: $(FORMAL_OUT)/mutant/applied
+	@mkdir -p $(FORMAL_FAULT_OUT)
+	@sby -f -d $(FORMAL_FAULT_OUT)/short eco/formal/ring_clear.sby short > $(FORMAL_FAULT_OUT)/short.log 2>&1; \
+	$(call formal_result,$(FORMAL_FAULT_OUT)/short.log); \
+	step=$$(sed -n 's/.*summary: *failed assertion .* step \([0-9]*\)$$/\1/p' $(FORMAL_FAULT_OUT)/short.log | head -1); \
+	if grep -q "DONE (FAIL, rc=2)" $(FORMAL_FAULT_OUT)/short.log && [ -n "$$step" ]; then \
+	  echo "fault eco_formal short_ring_reset: caught by eco-formal, counterexample fails at step $$step"; \
+	else \
+	  echo "fault eco_formal short_ring_reset: not caught by eco-formal"; exit 1; \
 	fi
 
 eco-bench: $(ECO_OUT)/src.digest
