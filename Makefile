@@ -59,7 +59,7 @@ SIGNOFF_ARGS ?=
 OWN_CHECKS = check-floorplan check-util check-slvt check-clocks check-mux-phase sim-scan sim-xprop sim-rate-switch sim-rate-switch-timed
 
 # checks of the counter clear, on the ECO layout alone: the released RTL has no clear
-OWN_CHECKS_ECO = sim-force-drops
+OWN_CHECKS_ECO = sim-force-drops eco-formal
 
 # the own checks' settings for a layout folder and its sign-off name (sign-off's own extraction,
 # one SPEF for each corner)
