@@ -329,8 +329,14 @@ fixes are in the specification and in the revision's RTL patch.
      - ``ring_clear`` passes on the RTL: twelve ring resets of at least
        30 ns placed 2 to 47 ns after byte 5 kept the clear 8 times and
        dropped it 4 times, never twice; 16 of 17 mutants of the clear
-       caught (``make eco-mutants``). Pulses under 30 ns are outside the
-       specification and not run.
+       caught (``make eco-mutants``). The survivor, ``ring_clear`` without
+       its ring reset, is proved equal to the patched logic at every output
+       of the register ring's logic under ring resets of three ``clk_ring``
+       edges (30 ns) or more (``make eco-formal``, SymbiYosys with ABC's
+       PDR, both clocks free); with later pulses of any length allowed the
+       same proof fails on ``clear_counts`` (``make
+       check-eco-formal-faults``), which is this finding's case. Pulses
+       under 30 ns are outside the specification and not run in the bench.
    * - E2
      - high
      - A revision field in ``ID`` bits 15:8 changes the block identifier

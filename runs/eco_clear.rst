@@ -43,13 +43,13 @@ From the plan the ECO's goals are 54 cells added, no start cell moved and 121 ne
 Run
 ---
 
-``eco/change.tcl`` opens the global router's incremental mode, makes the cells and connections,
-places each new cell on the cell that it serves and legalizes the new cells alone with every
-start cell fixed (54 cells, largest move 2.4 um; the script fails if a start cell moves), removes
-the wires of the 121 nets, closes the incremental global route and runs the detailed router. The
-router took 39 minutes on eight threads (0th iteration 17 minutes over the whole die), from 154
-markers to 0. ``build/eco/reports/5_2_change.rpt`` lists the cells with their places and the
-nets.
+Release 1.2's ``eco/change.tcl`` opened the global router's incremental mode, made the cells
+and connections, placed each new cell on the cell that it serves and legalized the new cells
+alone with every start cell fixed (54 cells, largest move 2.4 um; the script fails if a start
+cell moves), removed the wires of the 121 nets, closed the incremental global route and ran the
+detailed router. That route is attempt 1 under Routing below. Release 1.2.1 keeps the edit and
+the placement and routes the 121 nets with every other net held (attempt 2).
+``build/eco/reports/5_2_change.rpt`` lists the cells with their places and the nets.
 
 The first full run placed ``ring_clear`` in the chain between ``config_hold[25]`` and
 ``config_hold[12]``. The free ``clk_ring`` leaf reaches ``ring_clear`` 34 ps before the clock
@@ -103,21 +103,88 @@ but ``goals``, which failed on ``nets_rerouted: 145 (at most 121)``.
 Routing
 -------
 
-The detailed router's incremental run did not keep to the 121 nets. Against the start's DEF
-(``eco/nets_rerouted.py``), 92 nets of the start have other wires, 25 more than the change
-touches, and 54 nets are new. Sign-off's ``frozen`` counts 145 nets rerouted, so the goal of 121
-is missed by 24. Of the 25 untouched nets with other wires:
+The ECO's goal is 121 nets rerouted: the 54 new nets and the 67 nets of the start that the
+change connects. Release 1.2's route (attempt 1) rewrote 25 more. This section holds the
+diagnosis and the attempts made from it.
 
-- 6 are ``clk_core`` trunk nets and the ``clk_ring`` root net, with their double-width rule,
-  whose segments are the same but lost their taper marks on M1 and M2;
-- 7 are nets of the ``clk_link`` and ``clk_ring`` trees with the same rule, which were routed
-  again, mostly on the east side far from the change;
-- 12 are signal nets, 3 next to the change (``stamp_errors[3]``, ``u_frame_store.u_a0.we``,
-  ``_09568_``) and 9 beside the rerouted ``clk_link`` nets.
+Diagnosis
+~~~~~~~~~
 
-A run of the router without its pin-access step, which keeps the start's access points, crashed
-in guide processing. The nets with a non-default rule are routed again by the router itself; no
-command of this OpenROAD version keeps them. The miss stands in ``signoff/pending``.
+``make eco-route-check`` (``eco/route_check.tcl``) runs attempt 1's routing steps on the start
+database with no edit between them: the same layer settings, ``global_route -start_incremental``
+and ``-end_incremental``, and ``detailed_route`` with ``-save_guide_updates``. It writes the DEF
+and the route guides before, after the global route and after the detailed route. It was run
+once, on four threads, on the start of the build folder in which release 1.2 was made (the
+script's content is that of commit ``9d26734``, where it was committed after the run).
+
+- The incremental global route with no edit kept all 342,641 guides and every wire: the DEF
+  after it equals the start's. It gives no new guide to an untouched net.
+- A ``write_db`` and ``read_db`` of the start kept all 298 taper marks and every guide.
+- The detailed router's 0th iteration found 22 markers on the unchanged start, all metal
+  spacing (7 on M1, 15 on M2). Iterations 1 and 2 stayed at 22, the guide-based iterations 3
+  and 4 came to 1, and the stubborn iteration 5 to 0. Sign-off's ``drc`` passes on the same
+  layout, so these are the router's own markers.
+- In repairing them the router rewrote 22 nets by itself::
+
+    _00984_ _01004_ _04615_ _15807_ _15810_ _15968_ _24809_
+    clk_core_region_0_clock .. clk_core_region_3_clock clk_core_root_buffer_clock
+    clk_link_root clk_ring_root clknet_0_clk_link_root clknet_0_clk_ring_root
+    clknet_2_0_0_clk_link_root .. clknet_2_3_0_clk_link_root
+    host_rd_data[110] u_packetizer.gen_lane[0].trailer[21]
+
+These are exactly 22 of the 25 nets that attempt 1 rewrote beyond the plan, 12 of them nets of
+the double-width clock rule. The other three (``stamp_errors[3]``, ``u_frame_store.u_a0.we``,
+``_09568_``) lie next to new cells and are caused by the change. So the cause is the detailed
+router's search and repair, which takes up every net near a marker it finds anywhere on the
+die, not the global route, the pin access of the change or the database's taper marks and
+guides. Giving the global route the start's guides would change nothing, since it keeps them
+already; marking wires FIXED or ``dont_touch`` does not stop the detailed router. What stops it
+is a net that is not its to route.
+
+Attempt 1: incremental route (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Router lines: incremental global route of the 121 nets, then the detailed router over the whole
+die on eight threads, 0th iteration 17 minutes, 154 markers (13 of them M6 shorts) to 0 in 39
+minutes. Against the start's DEF (``eco/nets_rerouted.py``), 92 nets of the start had other
+wires and 54 were new (146); sign-off's ``frozen`` counted ``nets_rerouted=145``, so the goal
+was missed by 24. Of the 25 untouched nets with other wires, 6 were ``clk_core`` trunk nets and
+the ``clk_ring`` root net, with the same segments but their taper marks on M1 and M2 lost; 7
+were ``clk_link`` and ``clk_ring`` tree nets with the double-width rule, routed again mostly on
+the east side far from the change; 12 were signal nets, 3 next to the change and 9 beside the
+rerouted ``clk_link`` nets. A run without the router's pin-access step, which keeps the start's
+access points, crashed in guide processing. Timing (``make eco-timing``): setup at SS 1.97 ps in
+FULL and 250.63 ps in REDUCED and SHIFT before and after, hold at FF 4.16 ps before and 4.18 ps
+after in every mode. DRC and LVS passed in sign-off.
+
+Attempt 2: every untouched net held
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Fix, from the diagnosis: the router sees only the 121 touched nets as its own; every other net
+is there as fixed metal. ``eco/change.tcl`` makes the edit and the placement as before, removes
+the touched nets' wires and writes the placed database and its DEF; it no longer routes.
+``eco/route_held.py`` reads the placed DEF in a scratch session and turns each of the 44,241
+untouched routed nets into a special net whose special wires are its own shapes (every segment
+and via of the wire, at its width, the double-width and tapered parts as they are, and the DEF's
+patches), then runs the global and detailed router with attempt 1's settings. The router cannot
+rip up a special net, so the untouched nets stay as they are; the clock nets keep their
+double-width rule and taper marks because their wiring is never rewritten in the database.
+``eco/splice.py`` then opens the placed database, writes the routed wiring of the 121 nets into
+it (``eco/def_wires.py`` encodes a DEF net's wiring, taper marks, rule layers and patches
+included; on 3,480 nets of the start, every rule and taper net among them, it gave back the same
+wiring with no difference), checks every net against its source and writes ``5_2_eco.odb``.
+
+Router lines, from the same start as the diagnosis on four and on eight threads (the two routed
+DEFs were the same): held nets 44,241, global route of 121 nets with 0 overflow, detailed route
+173 markers, then 37, 18 and 0, in 2 minutes 19 seconds. Against the start's DEF, 67 nets of
+the start have other wires and 54 are new: 121 nets, no other net changed, the 54 cells at the
+same places as in attempt 1. ``5_2_change.rpt`` ends with ``nets spliced 121, other nets
+unchanged 44241`` and the router's markers. Timing on that database (``make eco-timing``): setup
+at SS 1.97 ps in FULL before and after, hold at FF 4.16 ps before and 4.18 ps after in every
+mode; the new cells' worst setup 264.64 ps (FULL), 561.74 ps (REDUCED) and 778.65 ps (SHIFT) and
+worst hold 15.81, 15.81 and 17.36 ps.
+
+@@ATTEMPT2_REBUILD@@
 
 Bench and mutants
 -----------------
@@ -164,6 +231,56 @@ place of 0.85 s). ``ring_clear_no_reset`` stays a listed survivor: every ring re
 RTL and is not proved. ``make check-eco-faults`` gives the mutant run one mutant that only
 changes a comment and no survivor list, and the run fails on it
 (``FAIL comment_only survived``).
+
+Saturated FORCE_DROPS and the held word
+---------------------------------------
+
+The bench's ``force_drops`` run drives 65,600 force packets that the parser drops, in turn of
+four kinds (type 0x3C with one entry, count 0, count 257, and count 2 with one entry). It reads
+``FORCE_DROPS`` over the ring after 65,530, 65,535, 65,540 and 65,600 packets (65,530, then 65,535
+each time), writes 0x0000_0003 to ``CTRL``, reads 0 thirteen ring cycles later, and reads 7 after
+seven more drops. The sign-off bench holds twelve runs at most and the revision's list has twelve,
+so the run is the own check ``make sim-force-drops``, which ``make signoff`` runs on eco-clear
+alone. Its length would have fitted.
+
+=========================================================  ==========  ==========
+run                                                        simulated   wall time
+=========================================================  ==========  ==========
+``force_drops``, sign-off's bench build of the patched RTL  158 us      4.7 s
+``ring_clear``, the same build                             111 us      3.9 s
+all twelve runs of the list, the same build                            8.7 s
+``force_drops``, ``make sim-force-drops`` on the RTL       158 us      4 to 9 s
+``force_drops``, eco-clear's routed netlist                158 us      82 to 95 s
+``ring_clear``, eco-clear's routed netlist, same build     111 us      77 s
+=========================================================  ==========  ==========
+
+The netlist's build takes about 6.5 minutes on three threads. ``make check-force-drops-faults``
+runs the check on the patched RTL with a count that wraps (``FORCE_DROPS 4 after 65,540 dropped
+packets``) and with a saturated count that the clear misses (``FORCE_DROPS 65535 13 ring cycles
+after a clear``), and both are caught. Of the 17 mutants of the counter clear the run catches
+seven (``clear_from_enable_bit``, ``clear_kept_at_round_done``, ``clear_not_in_hold``,
+``clear_other_address``, ``force_drops_not_cleared``, ``revision_wrong`` and
+``round_done_beats_write``). ``saturated_not_cleared`` and the other mutants of
+``STAMP_ERRORS`` survive it, since the run makes no stamp error.
+
+Ingress holds a word in its skid buffer only while the active frame is complete
+(``take = (buffered | port_valid) & ~frame_done``). ``pi_ready`` falls at the edge at which the
+frame completes (``pi_ready <= enable & ~frame_done_next & room``), so at most the one word
+accepted at that edge is held. ``frame_done`` stays set until the swap edge, which sets the
+assembler's count to 0, and the held word is taken in the next cycle with ``frame_start`` high,
+so ``check_pending <= take & ~frame_start`` leaves it unchecked. A monitor in a scratch copy of
+the RTL saw 410 words taken from the buffer over the twelve runs, all at ``frame_start``, and
+never two words held. ``ring_clear`` now builds the case: frames of 8 words, acknowledgments
+400 ns after the requests, and a held word that repeats the stamp of the frame's last word. The
+word was accepted 70 edges before byte 5 of the clear write and the swap edge came 337.4 ns after
+it, and ``STAMP_ERRORS`` read 1 after the swap, the failure of word 1 alone.
+
+After that step was added, ``ctrl_reads_clear`` survived ``make eco-mutants``: its only catch was
+the ``CTRL`` read in the two-clear case, which sees ``ring_clear`` only when no round ends in the
+two ring cycles after the write, and the new step had moved that phase. ``ring_clear`` now reads
+``CTRL`` right after each of eight clear writes, 0 to 7 idle ring cycles apart, and the mutant is
+caught at the first. ``make eco-mutants`` then gave 16 of 17 caught with ``ring_clear_no_reset``
+the listed survivor, and ``make check-eco-faults`` caught its fault.
 
 Sign-off
 --------
@@ -218,7 +335,10 @@ Not checked
   and ``soe-eco`` ends SIGNOFF OPEN with that row in ``signoff/pending``.
 - eco-clear has not been rebuilt from an empty build folder; it was made over the folder in which
   route-l1f was built from an empty one.
-- The bench does not saturate ``FORCE_DROPS``, gives no check of a word held in the ingress skid
-  buffer at the clear edge, and cannot tell at the ports a clear edge in the first core cycle
+- ``FORCE_DROPS`` is saturated by the own check from one random start, not in sign-off's
+  gate-level simulation. The bench cannot tell at the ports a clear edge in the first core cycle
   after a core reset from one inside the reset (interface description, Counter clear).
+- The ``ring_clear`` run with the held-word and ``CTRL`` steps has not been through sign-off's
+  gate-level simulation, which needs the ECO's layout files; it passed on eco-clear's routed
+  netlist from one start in 77 s.
 - Ring resets shorter than 30 ns are outside the specification and were not run.
