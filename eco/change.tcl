@@ -3,6 +3,18 @@ read_db $::env(ECO_START)
 set block [ord::get_db_block]
 set db [ord::get_db]
 source $platform/setRC.tcl
+# ECO_ROUTE_MODE: incremental (release 1.2's route, the default) or held (eco/route_held.py)
+set route_mode [expr {[info exists ::env(ECO_ROUTE_MODE)] ? $::env(ECO_ROUTE_MODE) : "incremental"}]
+if {$route_mode ni {incremental held}} {
+  error "ECO_ROUTE_MODE must be incremental or held, not $route_mode"
+}
+if {$route_mode eq "incremental"} {
+  set_routing_layers -signal M2-M7 -clock M6-M7
+  set_global_routing_layer_adjustment M2-M7 0.25
+  # the router keeps the start's guides and takes back only the nets that change below
+  global_route -start_incremental
+}
+
 # queries
 proc find_inst {name} {
   set inst [$::block findInst $name]
@@ -269,6 +281,10 @@ foreach net $touched {
     odb::dbWire_destroy $wire
   }
 }
+if {$route_mode eq "incremental"} {
+  global_route -end_incremental -congestion_report_file $out/reports/5_2_change_congestion.rpt
+  detailed_route -output_drc $out/reports/5_2_change_drc.rpt -drc_report_iter_step 5 -verbose 1 -save_guide_updates
+}
 
 # record
 set report [open $out/reports/5_2_change.rpt w]
@@ -286,5 +302,20 @@ close $report
 set file [open $out/5_2_change_nets.txt w]
 puts $file [join $names \n]
 close $file
-write_def $out/5_2_change_placed.def
-write_db $out/5_2_change_placed.odb
+if {$route_mode eq "incremental"} {
+  set markers 0
+  set file [open $out/reports/5_2_change_drc.rpt]
+  foreach line [split [read $file] \n] {
+    if {[string match "violation type*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $file
+  set report [open $out/reports/5_2_change.rpt a]
+  puts $report "router markers $markers"
+  close $report
+  write_db $out/5_2_eco.odb
+} else {
+  write_def $out/5_2_change_placed.def
+  write_db $out/5_2_change_placed.odb
+}

@@ -42,13 +42,18 @@ $(ECO_OUT)/1_synth.v: $(ECO_OUT)/1_synth.digest
 ECO_ROUTE := eco/change.tcl eco/route_held.py eco/splice.py eco/def_wires.py
 ECO_PYTHON = openroad -python -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
+# ECO_ROUTE_MODE=held routes the touched nets with every other net held (attempt 2 of the run
+# record); it meets the nets-rerouted goal but leaves shorts and corner-spacing errors against the
+# held nets, so the default stays release 1.2's incremental route
+ECO_ROUTE_MODE ?= incremental
+
 $(ECO_OUT)/5_2_eco.digest: $(ECO_START) FORCE
-	@$(call eco_digest,$< $(FLOW_SETUP) $(ECO_ROUTE),openroad -version)
+	@$(call eco_digest,$< $(FLOW_SETUP) $(ECO_ROUTE),echo route $(ECO_ROUTE_MODE); openroad -version)
 
 $(ECO_OUT)/5_2_eco.odb: $(ECO_OUT)/5_2_eco.digest
-	$(call eco_run,ECO_START=$(ECO_START) FLOW_OUT=$(ECO_OUT) $(FLOW_OPENROAD) eco/change.tcl,5_2_change)
-	$(call eco_run,FLOW_OUT=$(ECO_OUT) $(ECO_PYTHON) eco/route_held.py,5_2_route_held)
-	$(call eco_run,FLOW_OUT=$(ECO_OUT) $(ECO_PYTHON) eco/splice.py,5_2_splice)
+	$(call eco_run,ECO_ROUTE_MODE=$(ECO_ROUTE_MODE) ECO_START=$(ECO_START) FLOW_OUT=$(ECO_OUT) $(FLOW_OPENROAD) eco/change.tcl,5_2_change)
+	$(if $(filter held,$(ECO_ROUTE_MODE)),$(call eco_run,FLOW_OUT=$(ECO_OUT) $(ECO_PYTHON) eco/route_held.py,5_2_route_held))
+	$(if $(filter held,$(ECO_ROUTE_MODE)),$(call eco_run,FLOW_OUT=$(ECO_OUT) $(ECO_PYTHON) eco/splice.py,5_2_splice))
 
 # diagnosis, outside make signoff: the routing steps of release 1.2's change (incremental global
 # route, then detailed route) on the start with no edit, with DEFs and guides before and after

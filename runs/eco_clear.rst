@@ -184,7 +184,41 @@ at SS 1.97 ps in FULL before and after, hold at FF 4.16 ps before and 4.18 ps af
 mode; the new cells' worst setup 264.64 ps (FULL), 561.74 ps (REDUCED) and 778.65 ps (SHIFT) and
 worst hold 15.81, 15.81 and 17.36 ps.
 
-@@ATTEMPT2_REBUILD@@
+The same scripts in ``make -j3 signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit
+``66ce6fa`` in an empty build folder (14:22 onwards) gave the same change report (``cells added
+54``, ``nets rerouted 121``, ``nets spliced 121, other nets unchanged 44241``, ``router markers
+0``) and the same ``make eco-timing`` table. Sign-off's run of ``soe-eco`` on that layout::
+
+  FAIL  lvs          6 of 7 items passed
+          fail shorts: 2 shorts: net4077 to u_frame_store.u_a0.we, _09568_ to the inside of u_regs.clear_counts_reg
+  FAIL  routing      3 of 7 items passed
+          fail rules/Corner_Spacing/M2: 6 ...  _09557_ and _09682_ at 113.826 135.981 um ...
+          fail rules/Corner_Spacing/M3: 8 ...  _09690_ and _28533_ at 116.271 132.474 um ...
+          fail rules/Short/M2: 2 ... _09568_ and inst:u_regs.clear_counts_reg at 109.728 136.539 um,
+            net4077 and u_frame_store.u_a0.we at 109.908 136.575 um
+  FAIL  goals        7 of 8 items passed
+          fail pending/nets_rerouted: nothing fails under the pending row soe-eco:goals:nets_rerouted: remove the row
+  SIGNOFF FAIL soe-eco (not signed off): 26 passed; failed: routing, lvs, goals
+
+So the goal of 121 is met, but every one of the 16 errors lies between a touched net and a held
+one (``net4077``, ``_09682_``, ``_11671_``, ``net3583``, ``_09690_``, ``_09691_`` and
+``_09700_`` are touched; ``u_frame_store.u_a0.we``, ``_09568_``, ``_09557_``, ``_09576_``,
+``_14185_``, ``_28533_`` and ``net5252`` are held), or between a held net and a new cell. The
+detailed router reported none of them: it does not judge the corner-spacing rule against a
+special net's wires, and it does not move a held wire off a new cell. Two of the three nets
+that attempt 1 rerouted next to the new cells (``_09568_`` and ``u_frame_store.u_a0.we``) are
+the two shorts here, so those nets have to move, and they are not among the plan's 121. The
+rest of that run passed (setup +1.972 ps at SS, hold +4.18 ps at FF, 54 cells added and none
+moved in ``frozen``, ``drc``, ``gatesim`` 24 of 24, ``bench`` 19 of 19).
+
+Attempt 2 gives a layout with shorts, so it is not handed over. ``make`` keeps attempt 1's
+route as its default (``ECO_ROUTE_MODE=incremental``), and ``ECO_ROUTE_MODE=held`` gives
+attempt 2. A third attempt is left open: hold the untouched nets but free the held nets whose
+wires cross a new cell (``_09568_``, ``u_frame_store.u_a0.we``), and hold them to the
+corner-spacing rule by keeping the touched nets one track away from held wires, or repair the
+spliced database with the detailed router limited to the touched nets' area. Either would move
+the count above 121 by the freed nets, so the plan's goal itself would need the ECO's placement
+to avoid the wires under the new cells.
 
 Bench and mutants
 -----------------
@@ -331,10 +365,11 @@ no unknown control output after reset.
 Not checked
 -----------
 
-- The detailed route rewrote 25 nets beyond the plan (Routing), so the nets-rerouted goal fails
-  and ``soe-eco`` ends SIGNOFF OPEN with that row in ``signoff/pending``.
-- eco-clear has not been rebuilt from an empty build folder; it was made over the folder in which
-  route-l1f was built from an empty one.
+- The nets-rerouted goal is open after two of the three attempts (Routing): attempt 1 (the
+  default route) rewrote 25 nets beyond the plan and signs off but for that goal; attempt 2 met
+  121 but left 2 shorts and 14 corner-spacing errors. The row stays in ``signoff/pending``.
+- eco-clear with the default route has not been rebuilt from an empty build folder. The empty
+  folder run of commit ``66ce6fa`` built route-l1f and attempt 2's layout.
 - ``FORCE_DROPS`` is saturated by the own check from one random start, not in sign-off's
   gate-level simulation. The bench cannot tell at the ports a clear edge in the first core cycle
   after a core reset from one inside the reset (interface description, Counter clear).

@@ -232,6 +232,28 @@ given separately.
      - 43,220 + 4,428 taps
      - 7,459 cells (sign-off)
      - :doc:`eco_clear`
+   * - route-l1f
+     - 2
+     - ``make -j3 signoff SIGNOFF_ARGS=--record`` from a clean checkout of 66ce6fa into an empty build folder: every stage from synthesis, SIGNOFF PASS soe 28, own checks on it passed
+     - +1.97 (sign-off)
+     - 0
+     - +4.2 (sign-off)
+     - 0
+     - 0 markers, sign-off drc and lvs passed; the 16 recorded figures equal to the first build's
+     - 43,166 + 4,428 taps
+     - 7,454 cells (sign-off)
+     - :doc:`route_l1f`
+   * - eco-clear, attempt 2
+     - 1
+     - the same run: the change with every untouched net held (``ECO_ROUTE_MODE=held``), 121 nets rerouted; SIGNOFF FAIL soe-eco (routing, lvs, goals); not handed over
+     - +1.97 (sign-off)
+     - 0
+     - +4.18 (sign-off)
+     - 0
+     - router 0 markers; sign-off: 2 shorts, 14 corner-spacing errors
+     - 43,220 + 4,428 taps
+     - 7,459 cells (sign-off)
+     - :doc:`eco_clear`
 
 The bench, mutant and model-checking runs are recorded in
 :doc:`bench_bringup`, :doc:`bench_results` and :doc:`protocol_models`.
