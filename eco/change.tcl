@@ -3,10 +3,11 @@ read_db $::env(ECO_START)
 set block [ord::get_db_block]
 set db [ord::get_db]
 source $platform/setRC.tcl
-# ECO_ROUTE_MODE: incremental (release 1.2's route, the default) or held (eco/route_held.py)
+# ECO_ROUTE_MODE: incremental (release 1.2's route), held (eco/route_held.py) or cleared (the
+# held route after eco/place_clear.py, in rounds with eco/touched_drc.py)
 set route_mode [expr {[info exists ::env(ECO_ROUTE_MODE)] ? $::env(ECO_ROUTE_MODE) : "incremental"}]
-if {$route_mode ni {incremental held}} {
-  error "ECO_ROUTE_MODE must be incremental or held, not $route_mode"
+if {$route_mode ni {incremental held cleared}} {
+  error "ECO_ROUTE_MODE must be incremental, held or cleared, not $route_mode"
 }
 if {$route_mode eq "incremental"} {
   set_routing_layers -signal M2-M7 -clock M6-M7

@@ -41,6 +41,24 @@ def routing(text):
     return [part.strip() for part in wiring.split(" NEW ")]
 
 
+def patches(text):
+    """The patches (RECT statements) of a net's DEF wiring, as (layer name, box) in database units."""
+    found = []
+    for statement in routing(text):
+        if "RECT" not in statement:
+            continue
+        tokens = STATEMENT.findall(statement)
+        layer = tokens[0][7]
+        x = y = None
+        for px, py, ext, r1, r2, r3, r4, word in tokens[1:]:
+            if px:
+                x = x if px == "*" else int(px)
+                y = y if py == "*" else int(py)
+            elif r1:
+                found.append((layer, x + int(r1), y + int(r2), x + int(r3), y + int(r4)))
+    return found
+
+
 def encode(block, net, text):
     """Writes the net's wiring from its DEF text, as the DEF reader does."""
     tech = block.getDb().getTech()

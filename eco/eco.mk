@@ -38,22 +38,41 @@ $(ECO_OUT)/1_synth.v: $(ECO_OUT)/1_synth.digest
 	$(call eco_run,FLOW_OUT=$(ECO_OUT) RTL_FILES="$(ECO_RTL)" yosys -c flow/synth.tcl,1_synth)
 
 # the change on the routed and repaired database of the start, before fill: the edit, the
-# touched nets routed with every other net held, and their wiring spliced into the edited database
-ECO_ROUTE := eco/change.tcl eco/route_held.py eco/splice.py eco/def_wires.py
+# touched nets routed, and in the held modes their wiring spliced into the edited database
+ECO_ROUTE := eco/change.tcl eco/route_held.py eco/splice.py eco/def_wires.py eco/place_clear.py eco/touched_drc.py
 ECO_PYTHON = openroad -python -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
-# ECO_ROUTE_MODE=held routes the touched nets with every other net held (attempt 2 of the run
-# record); it meets the nets-rerouted goal but leaves shorts and corner-spacing errors against the
-# held nets, so the default stays release 1.2's incremental route
+# ECO_ROUTE_MODE picks the route of the run record's three attempts:
+#   incremental  attempt 1, release 1.2's incremental global and detailed route of the whole die
+#   held         attempt 2, the touched nets routed with every other net held (eco/route_held.py);
+#                it leaves shorts and corner-spacing errors against held nets
+#   cleared      attempt 3, the held route after the new cells are moved off held metal
+#                (eco/place_clear.py), in up to ECO_ROUNDS rounds, each judged by the router's
+#                checker around the touched nets (eco/touched_drc.py), whose markers become
+#                keep-outs of the next round
 ECO_ROUTE_MODE ?= incremental
+ECO_ROUNDS := 4
+
+eco_log_run = $(1) > $(ECO_OUT)/logs/$(2).log 2>&1 || { tail -40 $(ECO_OUT)/logs/$(2).log; rm -f $(ECO_OUT)/5_2_eco.odb; exit 1; }
 
 $(ECO_OUT)/5_2_eco.digest: $(ECO_START) FORCE
-	@$(call eco_digest,$< $(FLOW_SETUP) $(ECO_ROUTE),echo route $(ECO_ROUTE_MODE); openroad -version)
+	@$(call eco_digest,$< $(FLOW_SETUP) $(ECO_ROUTE),echo route $(ECO_ROUTE_MODE) rounds $(ECO_ROUNDS); openroad -version)
 
 $(ECO_OUT)/5_2_eco.odb: $(ECO_OUT)/5_2_eco.digest
 	$(call eco_run,ECO_ROUTE_MODE=$(ECO_ROUTE_MODE) ECO_START=$(ECO_START) FLOW_OUT=$(ECO_OUT) $(FLOW_OPENROAD) eco/change.tcl,5_2_change)
 	$(if $(filter held,$(ECO_ROUTE_MODE)),$(call eco_run,FLOW_OUT=$(ECO_OUT) $(ECO_PYTHON) eco/route_held.py,5_2_route_held))
 	$(if $(filter held,$(ECO_ROUTE_MODE)),$(call eco_run,FLOW_OUT=$(ECO_OUT) $(ECO_PYTHON) eco/splice.py,5_2_splice))
+	$(if $(filter cleared,$(ECO_ROUTE_MODE)),$(call eco_run,FLOW_OUT=$(ECO_OUT) $(ECO_PYTHON) eco/place_clear.py,5_2_place_clear))
+	$(if $(filter cleared,$(ECO_ROUTE_MODE)),@rm -f $(ECO_OUT)/5_2_eco.odb $(ECO_OUT)/5_2_change_keepouts.txt; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  $(call eco_log_run,FLOW_OUT=$(ECO_OUT) $(ECO_PYTHON) eco/route_held.py,5_2_route_held_$$round); \
+	  $(call eco_log_run,FLOW_OUT=$(ECO_OUT) $(ECO_PYTHON) eco/splice.py,5_2_splice_$$round); \
+	  ECO_ROUND=$$round FLOW_OUT=$(ECO_OUT) $(ECO_PYTHON) eco/touched_drc.py > $(ECO_OUT)/logs/5_2_touched_drc_$$round.log 2>&1; \
+	  status=$$?; grep -h "^round $$round" $(ECO_OUT)/reports/5_2_change.rpt; \
+	  if [ $$status -eq 0 ]; then exit 0; fi; \
+	  if [ $$status -ne 3 ]; then tail -20 $(ECO_OUT)/logs/5_2_touched_drc_$$round.log; rm -f $(ECO_OUT)/5_2_eco.odb; exit 1; fi; \
+	done; \
+	echo "FAIL markers around the touched nets after $(ECO_ROUNDS) rounds"; rm -f $(ECO_OUT)/5_2_eco.odb; exit 1)
 
 # diagnosis, outside make signoff: the routing steps of release 1.2's change (incremental global
 # route, then detailed route) on the start with no edit, with DEFs and guides before and after

@@ -27,24 +27,6 @@ with open(f"{out}/5_2_change_nets.txt") as names:
 texts = def_wires.read_nets(placed)
 
 
-def rectangles(text):
-    """The patches of a net's DEF wiring, as (layer, box) in database units."""
-    patches = []
-    for statement in def_wires.routing(text):
-        if "RECT" not in statement:
-            continue
-        tokens = def_wires.STATEMENT.findall(statement)
-        layer = layers[tokens[0][7]]
-        x = y = None
-        for px, py, ext, r1, r2, r3, r4, word in tokens[1:]:
-            if px:
-                x = x if px == "*" else int(px)
-                y = y if py == "*" else int(py)
-            elif r1:
-                patches.append((layer, x + int(r1), y + int(r2), x + int(r3), y + int(r4)))
-    return patches
-
-
 # held nets
 # Every routed net that the change does not touch becomes a special net whose wires are
 # special wires of the same shapes, so that the router takes them as fixed and routes only the
@@ -70,8 +52,8 @@ for net in block.getNets():
                 odb.dbSBox_create(swire, via, shape.point.getX(), shape.point.getY(), "NONE")
             else:
                 odb.dbSBox_create(swire, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
-    for layer, x1, y1, x2, y2 in rectangles(texts[name]):
-        odb.dbSBox_create(swire, layer, x1, y1, x2, y2, "NONE")
+    for layer, x1, y1, x2, y2 in def_wires.patches(texts[name]):
+        odb.dbSBox_create(swire, layers[layer], x1, y1, x2, y2, "NONE")
     odb.dbWire_destroy(wire)
     net.setSpecial()
     held += 1
@@ -79,6 +61,23 @@ missing = [name for name in touched if block.findNet(name) is None]
 if missing:
     raise SystemExit(f"touched nets not in the design: {missing[:5]}")
 print(f"held nets {held}, touched nets {len(touched)}")
+
+# keep-outs
+# In ECO_ROUTE_MODE=cleared, the router's own checker is run on the spliced layout after each
+# round (eco/touched_drc.py), and each marker between a touched net and a held one becomes a
+# routing obstruction over the marker's area in the next round, as the router does not judge
+# every rule against fixed metal. Obstructions exist only in this scratch session.
+keepouts = f"{out}/5_2_change_keepouts.txt"
+if os.path.exists(keepouts):
+    count = 0
+    with open(keepouts) as lines:
+        for line in lines:
+            if not line.strip():
+                continue
+            layer, x1, y1, x2, y2 = line.split()
+            odb.dbObstruction_create(block, layers[layer], int(x1), int(y1), int(x2), int(y2))
+            count += 1
+    print(f"keep-outs {count}")
 
 # the touched nets alone
 threads = os.environ["FLOW_THREADS"]
