@@ -49,9 +49,10 @@ ECO_PYTHON = openroad -python -no_init -no_splash -exit -threads $(FLOW_THREADS)
 #   cleared      attempt 3, the held route after the new cells are moved off held metal
 #                (eco/place_clear.py), in up to ECO_ROUNDS rounds, each judged by the router's
 #                checker around the touched nets (eco/touched_drc.py), whose markers become
-#                keep-outs of the next round
-ECO_ROUTE_MODE ?= incremental
-ECO_ROUNDS := 4
+#                keep-outs of the next round (the default: 121 nets rerouted, no marker around
+#                them after four rounds on the start of route-l1f)
+ECO_ROUTE_MODE ?= cleared
+ECO_ROUNDS := 6
 
 eco_log_run = $(1) > $(ECO_OUT)/logs/$(2).log 2>&1 || { tail -40 $(ECO_OUT)/logs/$(2).log; rm -f $(ECO_OUT)/5_2_eco.odb; exit 1; }
 
