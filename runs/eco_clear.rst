@@ -211,14 +211,69 @@ the two shorts here, so those nets have to move, and they are not among the plan
 rest of that run passed (setup +1.972 ps at SS, hold +4.18 ps at FF, 54 cells added and none
 moved in ``frozen``, ``drc``, ``gatesim`` 24 of 24, ``bench`` 19 of 19).
 
-Attempt 2 gives a layout with shorts, so it is not handed over. ``make`` keeps attempt 1's
-route as its default (``ECO_ROUTE_MODE=incremental``), and ``ECO_ROUTE_MODE=held`` gives
-attempt 2. A third attempt is left open: hold the untouched nets but free the held nets whose
-wires cross a new cell (``_09568_``, ``u_frame_store.u_a0.we``), and hold them to the
-corner-spacing rule by keeping the touched nets one track away from held wires, or repair the
-spliced database with the detailed router limited to the touched nets' area. Either would move
-the count above 121 by the freed nets, so the plan's goal itself would need the ECO's placement
-to avoid the wires under the new cells.
+Attempt 2 gives a layout with shorts, so it is not handed over (``ECO_ROUTE_MODE=held`` still
+gives it).
+
+Attempt 3: new cells clear of held metal, keep-outs from the router's checker
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cause, from attempt 2's sign-off: the router takes held metal as fixed shapes, and it skips
+every check between two fixed shapes. A new cell's pins and obstructions are fixed shapes as
+well, so a held wire lying on a new cell is never seen: both shorts were of that kind.
+``u_regs.clear_counts_reg`` (an ``SDFHx1`` with obstructions on three of its row's M2 tracks) was
+placed under held M2 of ``_09568_`` and ``u_frame_store.u_a0.we``. The corner-spacing rule (20 nm
+between convex corners on M2 and M3, against the 18 nm spacing) is not judged by the router
+between its own wires and held metal either; the checker that sign-off runs, with every net a
+regular net, finds those corners.
+
+Fix (``ECO_ROUTE_MODE=cleared``, make's default from commit ``5cf5db6``), with no net freed and
+no rule changed:
+
+- ``eco/place_clear.py`` runs after the edit's placement. For each new cell it looks at the held
+  shapes on M1, V1 and M2 within the layer's spacing of the cell's pins and obstructions, and at
+  whether each signal pin has an M2 track over it where a via's landing keeps spacing to held
+  M2. A cell that fails either is moved to the nearest free site, up to 10 rows and 200 sites
+  away, where both hold; start cells never move. It adds the moves to ``5_2_change.rpt``.
+- The held route of attempt 2 then runs in rounds (at most six). After each round,
+  ``eco/touched_drc.py`` opens the spliced database and runs the router's checker
+  (``drt::check_drc``) over the touched nets' wiring and the new cells with 3 um around them;
+  each marker is looked at again in a box 2 um around it, and one that does not come back is a
+  tile-edge marker and is listed as such. Each confirmed marker with a touched net among its
+  sources becomes a routing obstruction over its area in the next round's scratch session only
+  (``eco/route_held.py``); a confirmed marker with no touched net stops the stage, as does a
+  marker left after the last round.
+
+Both steps were seen to act on this change: the placement step moved one cell, and the first
+rounds turned confirmed markers into keep-outs; a run with the checker's box given in microns
+instead of database units wrote no report and stopped the stage.
+
+Router lines, on the start of the empty-folder build of commit ``f3be038`` (the same route-l1f),
+on four threads: the placement step moved ``u_regs.clear_counts_reg`` by -1.134 um and one row
+up four times (+1.080 um), off the held M2 of ``_09568_`` and ``u_frame_store.u_a0.we``; no
+other cell met held metal. Four rounds of the held route, each with 44,241 held nets, 121
+touched nets and 0 overflow, the detailed router going from 168 to 182 markers to 0 in 1 min 14 s
+to 1 min 50 s::
+
+  round 1: checker markers 8 around the touched nets (26 tile-edge markers that did not come back), keep-outs added 8
+  round 2: checker markers 4 around the touched nets (26 tile-edge markers that did not come back), keep-outs added 4
+  round 3: checker markers 2 around the touched nets (26 tile-edge markers that did not come back), keep-outs added 2
+  round 4: checker markers 0 around the touched nets (26 tile-edge markers that did not come back), keep-outs added 0
+
+Every confirmed marker was a corner-spacing marker between a touched net and a held one (M2 and
+M3); the 26 that did not come back lie at the edges of the checked box. ``nets spliced 121,
+other nets unchanged 44241``. Timing (``make eco-timing``): setup at SS 1.97 ps in FULL and
+250.63 ps in REDUCED and SHIFT before and after; hold at FF 4.16 ps before and 4.18 ps after in
+every mode; the new cells' worst setup 264.69, 561.79 and 778.71 ps and worst hold 16.62, 16.62
+and 17.36 ps (FULL, REDUCED, SHIFT).
+
+On that layout, after ``make eco-final`` (fill, GDS and views), a partial sign-off run
+(``signoff run signoff/soe-eco.toml --only routing,lvs,drc,frozen,goals,placement``) gave
+``placement``, ``frozen``, ``lvs``, ``routing`` and ``drc`` PASS with ``nets_rerouted=121``,
+``cells_added=54``, ``cells_moved=0`` and ``router_violations=0``; its ``goals`` check could not
+judge the bench's rate goals in a partial run. So attempt 3 meets the plan's 121 with a clean
+layout, and ``signoff/pending`` no longer has the nets-rerouted row. The whole sign-off and the
+own checks on attempt 3's layout come from the empty-folder rebuild (Rebuild of release 1.2.1
+below).
 
 Bench and mutants
 -----------------
@@ -365,11 +420,12 @@ no unknown control output after reset.
 Not checked
 -----------
 
-- The nets-rerouted goal is open after two of the three attempts (Routing): attempt 1 (the
-  default route) rewrote 25 nets beyond the plan and signs off but for that goal; attempt 2 met
-  121 but left 2 shorts and 14 corner-spacing errors. The row stays in ``signoff/pending``.
-- eco-clear with the default route has not been rebuilt from an empty build folder. The empty
-  folder run of commit ``66ce6fa`` built route-l1f and attempt 2's layout.
+- Attempt 3's checker rounds judge only the area of the touched nets and new cells with 3 um
+  around them; the whole die is judged by sign-off's ``routing`` check. A marker that does not
+  come back in a second look is taken as a tile-edge marker of the checker; 26 such markers were
+  listed in each round, all at the edges of the checked box.
+- ``5_2_change.rpt`` lists the new cells at the places of the edit's placement; a cell moved by
+  ``eco/place_clear.py`` is listed again under ``cells moved off held wires`` with its move.
 - ``FORCE_DROPS`` is saturated by the own check from one random start, not in sign-off's
   gate-level simulation. The bench cannot tell at the ports a clear edge in the first core cycle
   after a core reset from one inside the reset (interface description, Counter clear).
