@@ -417,6 +417,40 @@ insertion and skew as route-l1f (72.0 ps at SS), the same mux output phases (470
 least), 2.55% SLVT, chains of 1,688 to 202 flip-flops shifted intact (1,944 shift cycles), and
 no unknown control output after reset.
 
+Rebuild of release 1.2.1
+------------------------
+
+``make -j3 signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit ``5cf5db6`` (attempt 3
+as the default route) into an empty build folder, from 20:23 on 22 December 2026, eight threads a
+stage:
+
+- route-l1f from synthesis: its ``6_final.def``, ``6_final.v``, ``5_route.odb`` and the ECO's
+  start ``5_2_eco.odb`` are byte for byte those of the empty-folder build of commit ``f3be038``
+  (18:08 to 21:07 the same day), and the two ``6_final.gds`` files are the same apart from their
+  122 dated headers (``scripts/gds_compare.py``).
+- eco-clear: ``cells moved off held wires 1`` (``u_regs.clear_counts_reg``), rounds with 8, 4, 2
+  and 0 checker markers, ``nets spliced 121, other nets unchanged 44241``; ``make eco-timing``
+  gave the same table as the four-thread trial above. Its ``6_final.def`` is byte for byte the
+  trial's, and the GDS files are the same apart from their dates, so the route repeats at four
+  and at eight threads.
+- Sign-off in that run: ``soe`` ended ``SIGNOFF FAIL (27 passed; failed: rtl)``: the ``rtl``
+  check's Yosys sessions were killed by the kernel's out-of-memory killer (``yosys exited with
+  -9``) while a second sign-off run of ``soe-eco``, started beside it from another checkout of the
+  same build folder, was running; that second run was stopped. ``soe-eco`` ended
+  ``SIGNOFF FAIL (28 passed; failed: goals)`` on one item alone, ``pending/nets_rerouted:
+  nothing fails under the pending row ...: remove the row``: the checkout still had release
+  1.2's pending row, and its goal was met (``nets_rerouted`` 121).
+- Sign-off again on that build folder, one run at a time, from a checkout of commit ``b461024``
+  (which drops the row; no build input differs from ``5cf5db6``): ``signoff run
+  signoff/soe-eco.toml --record`` gave ``SIGNOFF PASS soe-eco: 29 passed`` with
+  ``nets_rerouted`` 121, ``cells_added`` 54, ``cells_moved`` 0, setup +1.972 ps at SS (FULL),
+  hold +4.18 ps at FF, ``router_violations`` 0 and ``drc_violations`` 0; the record changed
+  only in the hold slack (4.184 to 4.18 ps), power (70.5301 to 70.5299 mW) and wire length
+  (318,777 to 318,786 um). Then ``signoff run
+  signoff/soe.toml --record`` gave ``SIGNOFF PASS soe: 28 passed``, with no change to its
+  record. The release run (``--release``) was running when this was written.
+- Own checks of that make run: still running when this was written.
+
 Not checked
 -----------
 

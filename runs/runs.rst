@@ -254,6 +254,60 @@ given separately.
      - 43,220 + 4,428 taps
      - 7,459 cells (sign-off)
      - :doc:`eco_clear`
-
+   * - route-l1f
+     - 3
+     - ``make -j3 signoff SIGNOFF_ARGS=--record`` from a clean checkout of f3be038 into an empty build folder: SIGNOFF PASS soe 28, own checks 22 passed 0 failed on both layouts
+     - +1.97 (sign-off)
+     - 0
+     - +4.2 (sign-off)
+     - 0
+     - 0 markers, sign-off drc and lvs passed; ``runs/signoff.csv`` unchanged by its record
+     - 43,166 + 4,428 taps
+     - 7,454 cells (sign-off)
+     - :doc:`route_l1f`
+   * - eco-clear, attempt 1 again
+     - 1
+     - the same run, release 1.2's incremental route: SIGNOFF OPEN soe-eco (28 passed, ``nets_rerouted`` 145)
+     - +1.97 (sign-off)
+     - 0
+     - +4.18 (sign-off)
+     - 0
+     - 0 markers, sign-off drc and lvs passed
+     - 43,220 + 4,428 taps
+     - 7,459 cells (sign-off)
+     - :doc:`eco_clear`
+   * - eco-clear, attempt 3 trial
+     - 1
+     - ``ECO_ROUTE_MODE=cleared`` on four threads on build 3's start, ``make eco-final``, then sign-off's placement, frozen, lvs, routing and drc (all passed; goals not judged in a partial run)
+     - +1.97 (``make eco-timing``)
+     - 0
+     - +4.18 (``make eco-timing``)
+     - 0
+     - router 0 markers, checker 0 around the touched nets after four rounds; sign-off routing, drc and lvs passed; ``nets_rerouted`` 121
+     - 43,220 + 4,428 taps
+     - 
+     - :doc:`eco_clear`
+   * - route-l1f
+     - 4
+     - release 1.2.1's rebuild: ``make -j3 signoff SIGNOFF_ARGS=--record`` from a clean checkout of 5cf5db6 into an empty build folder; files equal to build 3's (GDS apart from dates); in the make run sign-off ``rtl`` was killed for memory by a second sign-off run beside it; SIGNOFF PASS soe 28 on a sign-off run of its own on the same build folder
+     - +1.97 (sign-off)
+     - 0
+     - +4.2 (sign-off)
+     - 0
+     - 0 markers, sign-off drc and lvs passed
+     - 43,166 + 4,428 taps
+     - 7,454 cells (sign-off)
+     - :doc:`route_l1f`
+   * - eco-clear
+     - 1
+     - the same run, attempt 3 (the default route); SIGNOFF PASS soe-eco 29 on a second sign-off run from commit b461024 (no build input changed); own checks running when this was written
+     - +1.97 (sign-off)
+     - 0
+     - +4.18 (sign-off)
+     - 0
+     - 0 markers, sign-off drc, lvs and routing passed; ``nets_rerouted`` 121
+     - 43,220 + 4,428 taps
+     - 7,459 cells (sign-off)
+     - :doc:`eco_clear`
 The bench, mutant and model-checking runs are recorded in
 :doc:`bench_bringup`, :doc:`bench_results` and :doc:`protocol_models`.

@@ -23,11 +23,11 @@ soe-eco,core_area_um2,27315.7
 soe-eco,die_area_um2,27680.1
 soe-eco,excepted_endpoints,3876
 soe-eco,exceptions,29
-soe-eco,hold_slack_ns,0.004184
+soe-eco,hold_slack_ns,0.00418
 soe-eco,max_delays_ns,1.24
 soe-eco,period_ns,0.9434
-soe-eco,power_mw,70.5301
+soe-eco,power_mw,70.5299
 soe-eco,setup_slack_ns,0.001972
 soe-eco,synth_cells,35377
 soe-eco,timed_endpoints,75962
-soe-eco,wire_length_um,318777
+soe-eco,wire_length_um,318786
