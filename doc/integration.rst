@@ -16,14 +16,16 @@ Every layout figure in this manual comes from route-l1f (run record "Sixth
 routed layout (route-l1f)"), the layout of release 1.1. Figures described
 as measured were printed by the project's port-latency script on that run's
 routed database and SPEF, as given in Refreshing the figures. The layout
-handed over from release 1.2 is eco-clear (run record "Counter-clear ECO
+handed over from release 1.2.1 is eco-clear (run record "Counter-clear ECO
 (eco-clear)"), which is route-l1f with 54 cells added near the register
-ring node and no cell, pin or clock tree branch moved. The same script on
-eco-clear gives every figure of this manual within 0.3 ps, the largest
-change being the mean ``clk_ring`` arrival (0.3 ps later), so the tables
-stand for both layouts. Its scan chains differ as given under Scan and test
-modes. The sign-off command passes route-l1f in every mode, and eco-clear
-in every check but the ECO's own nets-rerouted goal. The items that it does
+ring node and no cell, pin or clock tree branch of route-l1f moved. The
+same script on release 1.2.1's eco-clear (the empty-folder rebuild of
+release 1.2.1) gives every figure of this manual within 0.5 ps of
+route-l1f's, the largest change being the mean ``clk_ring`` arrival in
+SHIFT at SS (0.5 ps later), and within 0.2 ps of release 1.2's eco-clear,
+so the tables stand for both layouts. Its scan chains differ as given
+under Scan and test modes. The sign-off command passes route-l1f and
+eco-clear in every mode, the ECO's own goals included. The items that it does
 not judge are listed in Known limits.
 
 Pins

@@ -448,7 +448,8 @@ stage:
   only in the hold slack (4.184 to 4.18 ps), power (70.5301 to 70.5299 mW) and wire length
   (318,777 to 318,786 um). Then ``signoff run
   signoff/soe.toml --record`` gave ``SIGNOFF PASS soe: 28 passed``, with no change to its
-  record. The release run (``--release``) was running when this was written.
+  record. Then ``signoff run
+  signoff/soe-eco.toml --release`` gave ``SIGNOFF PASS soe-eco: 30 passed``.
 - Own checks of that make run: still running when this was written.
 
 Not checked
