@@ -332,16 +332,16 @@ seven more drops. The sign-off bench holds twelve runs at most and the revision'
 so the run is the own check ``make sim-force-drops``, which ``make signoff`` runs on eco-clear
 alone. Its length would have fitted.
 
-=========================================================  ==========  ==========
-run                                                        simulated   wall time
-=========================================================  ==========  ==========
+==========================================================  ==========  ==========
+run                                                         simulated   wall time
+==========================================================  ==========  ==========
 ``force_drops``, sign-off's bench build of the patched RTL  158 us      4.7 s
-``ring_clear``, the same build                             111 us      3.9 s
-all twelve runs of the list, the same build                            8.7 s
-``force_drops``, ``make sim-force-drops`` on the RTL       158 us      4 to 9 s
-``force_drops``, eco-clear's routed netlist                158 us      82 to 95 s
-``ring_clear``, eco-clear's routed netlist, same build     111 us      77 s
-=========================================================  ==========  ==========
+``ring_clear``, the same build                              111 us      3.9 s
+all twelve runs of the list, the same build                             8.7 s
+``force_drops``, ``make sim-force-drops`` on the RTL        158 us      4 to 9 s
+``force_drops``, eco-clear's routed netlist                 158 us      82 to 95 s
+``ring_clear``, eco-clear's routed netlist, same build      111 us      77 s
+==========================================================  ==========  ==========
 
 The netlist's build takes about 6.5 minutes on three threads. ``make check-force-drops-faults``
 runs the check on the patched RTL with a count that wraps (``FORCE_DROPS 4 after 65,540 dropped
@@ -450,7 +450,13 @@ stage:
   signoff/soe.toml --record`` gave ``SIGNOFF PASS soe: 28 passed``, with no change to its
   record. Then ``signoff run
   signoff/soe-eco.toml --release`` gave ``SIGNOFF PASS soe-eco: 30 passed``.
-- Own checks of that make run: still running when this was written.
+- Own checks of that make run, on both layouts: every one passed (the make run ended ``20
+  passed, 2 failed``, the two being the sign-off runs above). On eco-clear: ``clk_core`` skew
+  72.0 ps at SS and insertion 337.1 ps, mux output phases 470.95 ps at the least, eight scan
+  chains of 1,688 to 202 flops intact, every control output known after reset, the timed rate
+  switch 9 of 9 runs at SS and at FF (2,800 and 2,848 words), ``FORCE_DROPS 65535 after 65600
+  dropped packets`` on the patched RTL and the final netlist, and ``eco-formal`` with the proof
+  PASS in 3 min 1 s and both covers reached.
 
 Not checked
 -----------

@@ -300,7 +300,7 @@ given separately.
      - :doc:`route_l1f`
    * - eco-clear
      - 1
-     - the same run, attempt 3 (the default route); SIGNOFF PASS soe-eco 29 on a second sign-off run from commit b461024 (no build input changed) and 30 with ``--release``; own checks running when this was written
+     - the same run, attempt 3 (the default route); SIGNOFF PASS soe-eco 29 on a second sign-off run from commit b461024 (no build input changed) and 30 with ``--release``; own checks on both layouts passed
      - +1.97 (sign-off)
      - 0
      - +4.18 (sign-off)
