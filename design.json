@@ -90,7 +90,7 @@
       "+test=force_tables",
       "+test=force_latency",
       "+test=credit_starve",
-      "+test=ring",
+      "+test=ring_clear",
       "+test=rate_switch",
       "+test=force_edges"
     ]

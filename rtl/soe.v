@@ -135,6 +135,7 @@ module soe #(
     wire [31:0] swap_count;
     wire        shadow_full;
     wire [8:0]  active_count;
+    wire        clear_counts;
 
     wire [15:0] last_frame = (swap_count == 32'd0) ? 16'd0 : (swap_count[15:0] - 16'd1);
 
@@ -151,6 +152,7 @@ module soe #(
         .frame_words(frame_words),
         .stop_mask(stop_mask),
         .vc_mask(vc_mask),
+        .clear_counts(clear_counts),
         .frame_number(last_frame),
         .force_shadow_full(shadow_full),
         .force_active_count(active_count),
@@ -195,6 +197,7 @@ module soe #(
         .clk(clk_core),
         .rst_n(core_rst_sync_n),
         .enable(enable),
+        .clear_counts(clear_counts),
         .pi_valid(pi_valid),
         .pi_ready(pi_ready),
         .pi_data(pi_data),
@@ -427,6 +430,7 @@ module soe #(
         .swap_fire(swap_fire),
         .force_hold(force_hold),
         .shadow_full(shadow_full),
+        .clear_counts(clear_counts),
         .force_idle(force_idle),
         .force_drops(force_drops),
         .fifo_rd_en(host_rd_en),

@@ -18,6 +18,7 @@ module soe_force_rx (
     input  wire         swap_fire,
     input  wire         force_hold,
     input  wire         shadow_full,
+    input  wire         clear_counts,
     output wire         force_idle,
     output reg  [15:0]  force_drops,
 
@@ -171,6 +172,8 @@ module soe_force_rx (
     // drop count is status and is kept across a link reset
     always @(posedge clk) begin
         if (!rst_n) begin
+            force_drops <= 16'd0;
+        end else if (clear_counts) begin
             force_drops <= 16'd0;
         end else if (table_drop && force_drops != 16'hffff) begin
             force_drops <= force_drops + 16'd1;

@@ -2,6 +2,7 @@ module soe_ingress (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         enable,
+    input  wire         clear_counts,
 
     input  wire         pi_valid,
     output reg          pi_ready,
@@ -102,7 +103,9 @@ module soe_ingress (
         end else begin
             check_pending <= take & ~frame_start;
             stamp_bad <= check_pending & (stamp_same | stamp_step[31]);
-            if (stamp_bad && stamp_errors != 16'hffff) begin
+            if (clear_counts) begin
+                stamp_errors <= 16'd0;
+            end else if (stamp_bad && stamp_errors != 16'hffff) begin
                 stamp_errors <= stamp_errors + 16'd1;
             end
         end

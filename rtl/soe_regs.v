@@ -14,6 +14,7 @@ module soe_regs #(
     output reg  [8:0]  frame_words,
     output reg  [7:0]  stop_mask,
     output reg  [7:0]  vc_mask,
+    output reg         clear_counts,
     input  wire [15:0] frame_number,
     input  wire        force_shadow_full,
     input  wire [8:0]  force_active_count,
@@ -27,14 +28,16 @@ module soe_regs #(
     localparam ADDR_FRAME = 8'h02;
     localparam ADDR_STOP_MASK = 8'h03;
     localparam ADDR_VC_MASK = 8'h04;
+    localparam ADDR_REVISION = 8'h05;
     localparam ADDR_STATUS = 8'h10;
     localparam ADDR_SWAPS = 8'h11;
     localparam ADDR_STAMP_ERRORS = 8'h12;
     localparam ADDR_FORCE_DROPS = 8'h13;
 
     localparam [31:0] ID_VALUE = {24'h50E001, LANES[7:0]};
+    localparam [31:0] REVISION = 32'd1;
 
-    localparam CONFIG_BITS = 26;
+    localparam CONFIG_BITS = 27;
     localparam STATUS_BITS = 90;
 
     wire        wr_en;
@@ -95,6 +98,7 @@ module soe_regs #(
             ADDR_FRAME: rd_data = {23'd0, ring_frame_words};
             ADDR_STOP_MASK: rd_data = {24'd0, ring_stop_mask};
             ADDR_VC_MASK: rd_data = {24'd0, ring_vc_mask};
+            ADDR_REVISION: rd_data = REVISION;
             ADDR_STATUS: rd_data = {6'd0, ring_active_count, ring_shadow_full, ring_frame_number};
             ADDR_SWAPS: rd_data = ring_swap_count;
             ADDR_STAMP_ERRORS: rd_data = {16'd0, ring_stamp_errors};
@@ -123,6 +127,21 @@ module soe_regs #(
 
     wire round_done = (acknowledge_at_ring == request);
 
+    // counter clear
+    // A clear written at the edge that ends a round goes with the next round, as the RW
+    // fields written at that edge do.
+    reg ring_clear;
+
+    always @(posedge clk_ring) begin
+        if (!ring_rst_n) begin
+            ring_clear <= 1'b0;
+        end else if (wr_en && wr_addr == ADDR_CTRL && wr_data[1]) begin
+            ring_clear <= 1'b1;
+        end else if (round_done) begin
+            ring_clear <= 1'b0;
+        end
+    end
+
     always @(posedge clk_ring) begin
         if (!ring_rst_n) begin
             request <= 1'b0;
@@ -138,7 +157,7 @@ module soe_regs #(
 
     always @(posedge clk_ring) begin
         if (round_done) begin
-            config_hold <= {ring_enable, ring_frame_limit, ring_stop_mask, ring_vc_mask};
+            config_hold <= {ring_clear, ring_enable, ring_frame_limit, ring_stop_mask, ring_vc_mask};
         end
     end
 
@@ -179,7 +198,17 @@ module soe_regs #(
             vc_mask <= 8'hFF;
         end else if (copy) begin
             acknowledge_core <= request_at_core;
-            {enable, frame_words, stop_mask, vc_mask} <= config_hold;
+            {enable, frame_words, stop_mask, vc_mask} <= config_hold[CONFIG_BITS-2:0];
+        end
+    end
+
+    // The clear is registered at the copy edge, because the reset of this side is asserted
+    // asynchronously and must not reach the counters through logic.
+    always @(posedge clk_core) begin
+        if (!core_ring_rst_n) begin
+            clear_counts <= 1'b0;
+        end else begin
+            clear_counts <= copy & config_hold[CONFIG_BITS-1];
         end
     end
 
