@@ -3,6 +3,7 @@
   "files": [
     "rtl/soe_sync.v",
     "rtl/soe_rst_sync.v",
+    "rtl/soe_rst_sync_async.v",
     "rtl/soe_clock_gate.v",
     "rtl/soe_clk_mux.v",
     "rtl/soe_sram_256x128.v",

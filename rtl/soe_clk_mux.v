@@ -37,22 +37,23 @@ module soe_clk_mux (
     reg park_ack_hi;
 
     // branch resets
-    soe_rst_sync u_rst_sync_hi (
+    soe_rst_sync_async u_rst_sync_hi (
         .clk(pll_hi),
         .rst_n(core_rst_n),
         .scan_mode(scan_mode),
         .rst_sync_n(rst_hi_n)
     );
 
-    soe_rst_sync u_rst_sync_lo (
+    soe_rst_sync_async u_rst_sync_lo (
         .clk(pll_lo),
         .rst_n(core_rst_n),
         .scan_mode(scan_mode),
         .rst_sync_n(rst_lo_n)
     );
 
-    // The synchronized resets are asserted asynchronously. Each branch retimes its own on the
-    // falling edge, so that every register of the branch sees the assertion at the same edge.
+    // The branch synchronizers clear both stages with the pin, so their outputs fall at any
+    // point of the cycle. Each branch retimes its own on the falling edge, so that every
+    // register of the branch sees the assertion at the same edge.
     always @(negedge pll_hi)
         reset_hi_n <= rst_hi_n;
 

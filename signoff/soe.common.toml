@@ -41,7 +41,7 @@ scheme = "reset"
 from = ["core_rst_n", "link_rst_n", "ring_rst_n"]
 modes = ["FULL", "REDUCED"]
 to = ["u_core_rst.stage*", "u_link_rst.stage*", "u_ring_rst.stage*", "u_core_ring_rst.stage*", "u_joint_core_rst.stage*", "u_joint_link_rst.stage*", "u_clk_mux.u_rst_sync_hi.stage*", "u_clk_mux.u_rst_sync_lo.stage*"]
-reason = "Each reset pin is asserted asynchronously and released through two-stage reset synchronizers: its own domain's, the joint reset of both FIFOs on each side, the core side of the configuration copy, and the two branches of the clock mux."
+reason = "Each reset pin may fall or rise at any time and enters two-stage reset synchronizers: its own domain's, the joint reset of both FIFOs on each side, the core side of the configuration copy, and the two branches of the clock mux. The pin clears only the first stage of each domain synchronizer, whose second stage samples it on the clock, so that the domain enters and leaves reset on a clock edge; the mux branches clear both stages and retime the output on their falling edge."
 
 # glitch-free clock mux
 [[crossing]]

@@ -683,7 +683,7 @@ module soe_tb;
 
     // probe ingress
     transfer = pi_valid && pi_ready_sampled && core_rst_n;
-    if (armed && core_low_edges >= 2 && pi_ready_sampled)
+    if (armed && core_low_edges >= 3 && pi_ready_sampled)
       fail("pi_ready high in core reset");
     if (cyc < CORE_HISTORY) begin
       in_valid_history[cyc] = pi_valid && core_rst_n;
@@ -734,7 +734,7 @@ module soe_tb;
       fm_kind = 2;
       fm_pointer = 0;
     end
-    if (armed && core_low_edges >= 2 && (fb_valid_sampled || fb_value_sampled != '0 || fb_mask_sampled != '0))
+    if (armed && core_low_edges >= 3 && (fb_valid_sampled || fb_value_sampled != '0 || fb_mask_sampled != '0))
       fail("force bus active in core reset");
     strobe_edge = cyc - 5;
     if (armed && strobe_edge >= fb_check_from) begin
@@ -954,14 +954,16 @@ module soe_tb;
     packets_checked++;
   endtask
 
-  // a link reset pulse can fall between two link edges, and the adapter still sees it
-  bit link_pulse = 1'b0;
+  // A link reset pulse can fall between two link edges, and the adapter still sees it. The block
+  // takes the fall at the next link edge and resets its link side at the one after it, so the
+  // adapter takes nothing at either edge.
+  int link_pulse = 0;
 
   // a return for a flit that the adapter never held
   bit spurious_credit = 1'b0;
 
   always @(negedge link_rst_n)
-    link_pulse = 1'b1;
+    link_pulse = 2;
 
   always @(posedge clk_link) begin
     bit transfer;
@@ -971,8 +973,9 @@ module soe_tb;
     bit returned;
 
     lcyc = lcyc + 1;
-    adapter_reset = !link_rst_n || link_pulse;
-    link_pulse = 1'b0;
+    adapter_reset = !link_rst_n || link_pulse > 0;
+    if (link_pulse > 0)
+      link_pulse--;
     if (!link_rst_n) begin
       link_low_edges++;
       link_high_edges = 0;
@@ -1009,7 +1012,7 @@ module soe_tb;
     end
 
     // egress flits
-    if (armed && link_low_edges >= 2 && lk_tx_valid_sampled)
+    if (armed && link_low_edges >= 3 && lk_tx_valid_sampled)
       fail("lk_tx_valid high in link reset");
     if (armed && lk_tx_valid_sampled && !adapter_reset) begin
       vc = lk_tx_vc_sampled;
@@ -1074,7 +1077,12 @@ module soe_tb;
       lk_cr_valid <= #(DRIVE_DELAY) 1'b0;
 
     // host packets
-    transfer = lk_rx_valid && lk_rx_ready_sampled && !adapter_reset && core_rst_n;
+    // A flit is taken wherever valid and ready are both high at the edge, also after the core
+    // reset pin has fallen and before the block's core side is in reset. The block loses a
+    // packet with a flit taken after the fall.
+    transfer = lk_rx_valid && lk_rx_ready_sampled && !adapter_reset;
+    if (armed && transfer && !core_rst_n && hs_packet >= 0)
+      pk_discard[hs_packet] = 1'b1;
     if (armed && (link_low_edges >= 2 || core_low_link_edges >= 2) && lk_rx_ready_sampled)
       fail("lk_rx_ready high in reset");
     if (transfer) begin
@@ -1117,7 +1125,7 @@ module soe_tb;
       ring_low_edges++;
     else
       ring_low_edges = 0;
-    if (armed && ring_low_edges >= 2 && rg_out_valid_sampled)
+    if (armed && ring_low_edges >= 3 && rg_out_valid_sampled)
       fail("rg_out_valid high in ring reset");
     if (rg_out_valid_sampled === 1'b1) begin
       if (ring_fill < 8)
