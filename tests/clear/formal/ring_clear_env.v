@@ -12,6 +12,7 @@ module ring_clear_env (
     reg       ring_rst_n_before;
     reg [1:0] low_edges = 2'd0;
     reg [1:0] ring_edges = 2'd0;
+    reg [1:0] ring_edges_second = 2'd0;
     reg       released = 1'b0;
 
     wire ring_rise = clk_ring && !clk_ring_before;
@@ -67,20 +68,26 @@ module ring_clear_env (
     assign reset_done = released || release;
 
     // clk_core during the pulse
-    // clk_core stops for at most 10.97 ns in a rate switch, so it rises at least once strictly
-    // between two edges of clk_ring two periods apart. The rule is laid only on edge pairs inside
-    // the pulse, because the specification asks for a running clk_core only there.
+    // clk_core stops for at most 10.97 ns in a rate switch and otherwise rises every 1.25 ns at
+    // the most, so it rises at least twice strictly between two edges of clk_ring two periods
+    // apart. The core side's synchronizer needs two rises to take the reset into its registers.
+    // The rule is laid only on edge pairs inside the pulse, because the specification asks for a
+    // running clk_core only there.
     always @* begin
         if (ring_rise && !ring_rst_n && low_edges >= 2'd2) begin
-            assume (ring_edges < 2'd2);
+            assume (ring_edges_second < 2'd2);
         end
     end
 
     always @($global_clock) begin
         if (core_rise) begin
             ring_edges <= {1'b0, ring_rise};
-        end else if (ring_rise && ring_edges != 2'd3) begin
-            ring_edges <= ring_edges + 2'd1;
+            ring_edges_second <= (ring_rise && ring_edges != 2'd3) ? ring_edges + 2'd1 : ring_edges;
+        end else if (ring_rise) begin
+            if (ring_edges != 2'd3)
+                ring_edges <= ring_edges + 2'd1;
+            if (ring_edges_second != 2'd3)
+                ring_edges_second <= ring_edges_second + 2'd1;
         end
     end
 
