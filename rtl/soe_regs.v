@@ -202,8 +202,8 @@ module soe_regs #(
         end
     end
 
-    // The clear is registered at the copy edge, because the reset of this side is asserted
-    // asynchronously and must not reach the counters through logic.
+    // The clear is registered at the copy edge, so that the counters see neither the copy
+    // logic nor the reset of this side.
     always @(posedge clk_core) begin
         if (!core_ring_rst_n) begin
             clear_counts <= 1'b0;
