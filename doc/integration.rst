@@ -524,10 +524,14 @@ edge at the block's pin.
 Resets
 ------
 
-Each domain has an active-low reset pin. A reset is asserted
-asynchronously and released through a two-stage reset synchronizer in its
-domain. ``scan_mode`` high bypasses the synchronizers and passes the pin
-straight through.
+Each domain has an active-low reset pin, which may fall and rise at any
+time. The pin clears the first stage of a two-stage reset synchronizer in
+its domain, and the second stage samples the first on the domain's clock.
+The domain therefore enters reset at the second edge of its clock after the
+pin falls (its reset edge) and leaves reset at the third edge after the pin
+rises, each one edge later with a late first sample, as the specification
+gives in detail (Dunakeszi-SOE specification, Resets). ``scan_mode`` high
+bypasses the synchronizers and passes the pin straight through.
 
 .. list-table:: Reset pins
    :header-rows: 1
@@ -561,10 +565,10 @@ copy and, with it, a counter clear that it holds.
 The specification requires no order between the three pins. The parts
 that two domains share order their own release. The egress and host FIFOs,
 the force parser and the core side of the credit logic are in a joint
-reset, asserted while either ``core_rst_n`` or ``link_rst_n`` is low and
-released through a synchronizer on each side. The core side of the egress
-path leaves reset only once the link side is out of reset and has no abort
-flit pending, so ``clk_link`` must run for the core to finish a reset.
+reset, which follows the AND of ``core_rst_n`` and ``link_rst_n`` through
+a synchronizer on each side. The core side of the egress path leaves reset
+only once the link side is out of reset and has no abort flit pending, so
+``clk_link`` must run for the core to finish a reset.
 
 The turn logic of the clock mux has no reset of its own and starts from an
 unknown state, which a core reset resolves. The chip must therefore assert
@@ -612,20 +616,22 @@ running from ``pll_hi`` through the reset. A core reset asks for
    * - ``clk_core_out``
      - running, as above
    * - ``pi_ready``
-     - low, and both frame halves are emptied
+     - falls at the core reset edge, and both frame halves are emptied
    * - ``fb_valid``, ``fb_value``, ``fb_mask``
-     - zero from the first core edge of the reset, and capture strobes
-       are ignored
+     - zero from the core reset edge, and capture strobes are ignored
    * - ``st_req``
-     - low, and a swap in progress is abandoned
+     - falls at the core reset edge, and a swap in progress is abandoned
    * - ``lk_tx``
-     - one abort flit on every VC with a cut packet, each as soon as it
-       has a credit
+     - flits from the egress FIFO up to the edge before the link side's
+       joint reset edge, then one abort flit on every VC with a cut
+       packet, each as soon as it has a credit
    * - ``lk_cr``
      - returns counted by the link side, which keeps its counts
    * - ``lk_rx_ready``
-     - low until both sides of the joint reset are released, after which
-       the rest of a cut host packet is discarded through ``lk_rx_last``
+     - falls at the first ``clk_link`` edge after the pin falls (the
+       second with a late first sample) and stays low until both sides of
+       the joint reset are released, after which the rest of a cut host
+       packet is discarded through ``lk_rx_last``
    * - ``rg_``
      - running, and the configuration copy to the core continues
 
@@ -638,6 +644,10 @@ running from ``pll_hi`` through the reset. A core reset asks for
    * - ``core_rst_n``
      - ``pi_ready`` high
      - within 5 core edges
+   * - ``core_rst_n``
+     - capture strobe honoured
+     - every strobe registered from the third core edge (the fourth with
+       a late first synchronizer sample)
    * - ``core_rst_n`` or ``link_rst_n``
      - host flit accepted on ``lk_rx``
      - within 40 link edges of the later of the two pins
@@ -647,7 +657,9 @@ running from ``pll_hi`` through the reset. A core reset asks for
 
 The effect of each reset alone on every kind of traffic, and the probe
 words that a reset may lose, are given in the specification
-(Dunakeszi-SOE specification, Resets).
+(Dunakeszi-SOE specification, Resets). What the link adapter must do around
+a link reset is given in the interface description (Dunakeszi-SOE
+interface, ``lk_tx`` and ``lk_cr`` during a reset).
 
 Supply
 ------
@@ -799,12 +811,10 @@ and 0.90 and 1.10 on the SRAM macros, which have a typical view only.
 Known limits
 ------------
 
-The sign-off verdict of route-l1f is SIGNOFF PASS in FULL, REDUCED and
-SHIFT, and the project's own checks pass on it. eco-clear passes every
-sign-off check but the ECO's own goal on rerouted nets, and every own
-check. The complete list of open items is kept in the project overview
-(Dunakeszi-SOE, Status), with each one and its cause in the sign-off's
-pending list. The items that matter for integration are these.
+The sign-off verdict and the project's own checks of the layout handed
+over are given in the project overview (Dunakeszi-SOE, Status), which also
+keeps the complete list of open items, with each one and its cause in the
+sign-off's pending list. The items that matter for integration are these.
 
 - The ``clk_core`` skew over the registers with common-path credit is
   72.0 ps at SS in FULL and REDUCED on sign-off's parasitics of route-l1f

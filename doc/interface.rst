@@ -166,8 +166,8 @@ block's outline on which the pins are placed.
      - out
      - 1
      - ``clk_link``
-     - host flit accepted at an edge where both are high, combinational
-       from three registers
+     - host flit accepted at an edge where both are high, formed from three
+       ``clk_link`` registers
    * - ``lk_rx_last``
      - in
      - 1
@@ -285,11 +285,12 @@ of the next frame.
    * - write
      - 0
      - the register is written when byte 5 arrives
-     - write done, bytes 1 to 5 unchanged
+     - write done with hop count 0, bytes 1 to 5 unchanged
    * - read
      - 0
      - none
-     - read done, bytes 2 to 5 replaced by the register's value
+     - read done with hop count 0, bytes 2 to 5 replaced by the register's
+       value
    * - write or read
      - 1 to 63
      - none
@@ -415,10 +416,12 @@ Registers
 
 Bits not listed read as zero and ignore writes. ``FRAME`` reads back the nine
 bits as written (0 reads back as 0), and the core takes 0 as 1 and values
-above 256 as 256. The RW registers are reset by ``ring_rst_n``. The RO fields
-are core state and are cleared by ``core_rst_n``, and ``STAMP_ERRORS`` and
-``FORCE_DROPS`` also by ``CLEAR_COUNTS``. Their ring-side copy is reset by
-``ring_rst_n`` and reads zero until the next copy lands.
+above 256 as 256. The RW registers are reset by ``ring_rst_n``. ``STATUS``,
+``SWAPS``, ``STAMP_ERRORS`` and ``FORCE_DROPS`` are core state and are
+cleared by ``core_rst_n``, and ``STAMP_ERRORS`` and ``FORCE_DROPS`` also by
+``CLEAR_COUNTS``. Their ring-side copy is reset by ``ring_rst_n`` and reads
+zero until the next copy lands. ``ID`` and ``REVISION`` are constants of the
+ring side and read their values also right after a ring reset.
 
 A write to ``CTRL`` writes the enable too, so a clear that must leave ingress
 running is written as 0x0000_0003. The layout of release 1.1 has no
@@ -436,9 +439,10 @@ The RW registers reach the core as one set, which the copy loads at one core
 edge. The core acts on the set from the next edge, and every value written
 before the set was taken takes effect at that same edge. The edge from which
 the core acts on a written value comes at most 4 ring cycles plus 4 core
-cycles plus 1 ns after byte 5 of the write frame leaves the node. An RO value returned by a read is at most 8 ring
-cycles old. Both bounds grow by any time in which ``clk_core`` is stopped,
-which is at most 10.97 ns for a rate switch (5 cycles of each PLL output).
+cycles plus 1 ns after the ``clk_ring`` edge at which the node takes byte 5
+of the write frame. An RO value returned by a read is at most 8 ring cycles
+old. Both bounds grow by any time in which ``clk_core`` is stopped, which is
+at most 10.97 ns for a rate switch (5 cycles of each PLL output).
 
 ``CLEAR_COUNTS`` is carried in the set as a one-time request. Both counters
 become zero at the edge from which the core acts on the set that holds the
@@ -538,7 +542,10 @@ whole old set, and from it the whole new set.
        applies to the next swap.
    * - ``VC_MASK``
      - Applies at the next packet header. A packet in progress keeps its VC
-       to the trailer, also if that VC's bit is cleared.
+       to the trailer, also if that VC's bit is cleared. Every header that
+       the adapter takes on ``lk_tx`` more than 12 link cycles after the
+       edge from which the core acts on the set uses the new mask (13 with
+       a late synchronizer sample).
 
 ``clk_sel`` during a switch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -599,9 +606,10 @@ at least 30 ns, as the specification requires.
        clear edge in the first cycle after release clears counters that are
        still zero.
    * - ring reset with a clear in flight
-     - A clear whose set the core has loaded before the reset reached it
-       keeps its effect, once. A clear not yet loaded is dropped, and the
-       sets copied after the reset hold no clear.
+     - A clear whose set the core loaded at or before the first core edge
+       after ``ring_rst_n`` falls (the second with a late first
+       synchronizer sample) keeps its effect, once. A clear not yet loaded
+       then is dropped, and the sets copied after the reset hold no clear.
    * - core reset with a clear in flight
      - The clear edge comes as without the reset. If it falls after
        release, the errors counted between release and the clear edge are
@@ -622,24 +630,48 @@ the core uses the new value from its first cycle after release, or from the
 landing of the copy if that is later. RO fields read during the core reset
 return their reset values once the copy has landed.
 
-``lk_cr`` during a core reset
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+``lk_tx`` and ``lk_cr`` during a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Returns are counted by link-side counters that only ``link_rst_n`` clears,
-so a return during a core reset is kept. At release the core reloads its
-count of pushed flits from the link side's count of sent flits, which
-includes every abort flit sent for a cut packet. Each VC then has 32
-credits less the flits still at the adapter. During a link reset the
-adapter is reset too. Returns are not counted then, and every VC has 32
-credits after release.
+The reset edges are defined in the specification (Dunakeszi-SOE
+specification, Resets). In a core reset the link side of the joint reset
+has its reset edge at the second ``clk_link`` edge after ``core_rst_n``
+falls, or the third with a late first synchronizer sample. Up to the edge
+before it, ``lk_tx`` keeps sending flits from the egress FIFO, and the
+adapter takes them as usual. The link side then sends one abort flit on
+every VC with a cut packet, each as soon as it has a credit. Returns are
+counted by link-side counters that only ``link_rst_n`` clears, so a return
+during a core reset is kept. At release the core reloads its count of
+pushed flits from the link side's count of sent flits, which includes every
+flit sent after the pin fell and every abort flit. Each VC then has 32
+credits less the flits still at the adapter.
 
-``lk_rx`` during a core reset
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+In a link reset the block resets its link side at the second ``clk_link``
+edge after ``link_rst_n`` falls, or the third with a late first synchronizer
+sample, and every VC has 32 credits after release. The adapter is reset
+with the link. At the ``clk_link`` edges from the fall of the pin up to and
+including the block's reset edge, ``lk_tx`` can still carry a flit, which
+the block no longer counts as sent, and a returned credit is lost with the
+counts. The adapter must therefore take no flit and return no credit at
+those edges, also after a pulse shorter than a link cycle that has ended
+before the first of them.
 
-``lk_rx_ready`` is low until both sides of the host receive joint reset are
-released. If a host packet was open on ``lk_rx`` when the core reset was
-asserted, its remaining flits are then accepted and discarded through the
-next ``lk_rx_last``, and the packet after it is parsed as a new packet. The
+``lk_rx`` during a reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a core reset ``lk_rx_ready`` falls at the first ``clk_link`` edge after
+``core_rst_n`` falls (the second with a late first synchronizer sample),
+one edge before the link side's joint reset edge, and stays low until both
+sides of the host receive joint reset are released. A flit offered at the
+edge at which it falls is taken by the block and lost with the host FIFO
+and the parser, and its packet is lost with it. The link side's open-packet
+flag survives a core reset, and it is set when that flit is not a last
+flit. If a host packet is open on ``lk_rx`` at the joint reset edge, its
+remaining flits are accepted after release and discarded through the next
+``lk_rx_last``, and the packet after it is parsed as a new packet. The
 table of the cut packet is dropped and is not counted in ``FORCE_DROPS``.
-After a link reset alone no packet is open, because the adapter is reset
-with the link.
+
+In a link reset ``lk_rx_ready`` also falls at the first ``clk_link`` edge
+after the pin falls (the second with a late first synchronizer sample), and
+a flit taken at that edge is lost. No packet is open after a link reset
+alone, because the adapter is reset with the link.

@@ -92,10 +92,12 @@ phase of one PLL output, so no phase is shorter than 470 ps (see Clocking
 and timing budgets).
 
 The mux has its own reset synchronizers on ``pll_hi`` and ``pll_lo``, driven
-from ``core_rst_n``. Each branch samples its synchronized reset once more on
-its falling edge, so that every register of the branch sees the assertion at
-the same edge. A core reset asks for ``pll_hi`` through the turn handshake in
-the same way as a select change. In reset the ``pll_hi`` branch reads the
+from ``core_rst_n``. Unlike the domain synchronizers (see Resets), the pin
+clears both of their stages, so their outputs fall with the pin. Each branch
+samples its synchronized reset once more on its falling edge, so that every
+register of the branch sees the assertion at the same edge. A core reset
+asks for ``pll_hi`` through the turn handshake in the same way as a select
+change. In reset the ``pll_hi`` branch reads the
 select as low. The ``pll_lo`` branch closes its gate and copies the turn
 toggle of ``pll_hi``, so it hands back a turn that it holds and never takes
 one. The ``pll_lo`` gate is therefore closed before the ``pll_hi`` gate
@@ -151,11 +153,28 @@ Resets
 ~~~~~~
 
 Each domain has an active-low reset input (``core_rst_n``, ``link_rst_n``,
-``ring_rst_n``), asserted asynchronously and released through a two-stage
-reset synchronizer in its domain. ``scan_mode`` bypasses the synchronizers
-and passes the pin. Datapath registers have no reset. Control registers are
-reset synchronously from the synchronized reset, because no ASAP7 scan
-flip-flop has an asynchronous clear.
+``ring_rst_n``), which may fall and rise at any time. The pin enters a
+two-stage reset synchronizer in its domain. The pin clears the first stage,
+and the second stage samples the first on the domain's clock, so the
+synchronized reset falls and rises just after a clock edge. ``scan_mode``
+bypasses the synchronizers and passes the pin. Datapath registers have no
+reset. Control registers are reset synchronously from the synchronized
+reset, because no ASAP7 scan flip-flop has an asynchronous clear.
+
+A domain therefore enters reset at one edge of its clock, its reset edge.
+With the pin falling between edges 0 and 1 of the domain's clock, the
+synchronized reset falls just after edge 1, and the reset edge is edge 2 in
+zero delay. When the first stage falls inside the sampling window of edge
+1, the second stage can take the fall one edge late, and the reset edge is
+edge 3. Every control register takes its reset value at the reset edge,
+and every logic term that uses the synchronized reset is in reset in the
+cycle that ends at that edge. Up to the edge before it the domain works as
+without the reset. A registered port output therefore falls at the reset
+edge and is still high at it, so a transfer can complete there, while an
+output that the synchronized reset drives through logic falls at the edge
+before. The release passes both stages as well. With the pin rising
+between edges 0 and 1, the synchronized reset rises just after edge 2, and
+the domain leaves reset at edge 3 (edge 4 with a late first sample).
 
 ``core_rst_n`` and ``link_rst_n`` must stay low for at least 10 ns, and
 ``ring_rst_n`` for at least 30 ns (three ``clk_ring`` cycles) with
@@ -165,15 +184,20 @@ request, which repeats the last copy. The synchronizers that carry counts
 and handshakes have no reset and are flushed only by the clocks running
 during the pulse, so the pulse must cover a few periods of the slowest clock
 involved. A shorter ``link_rst_n`` pulse inside a core reset is tolerated.
+A pulse shorter than a clock period is still taken, because the pin clears
+the first stage. Only a glitch that falls inside the sampling window of an
+edge and rises again before that edge, a few tens of picoseconds long, can
+be missed.
 
 The egress FIFO, the host FIFO, the force parser and the core side of the
-credit logic are in a joint reset. It is asserted when either ``core_rst_n``
-or ``link_rst_n`` is low and is released through a reset synchronizer on
-each side. This avoids one side of a Gray-pointer FIFO keeping its pointer
-while the other returns to zero. The egress part of the joint reset on the
-core side (``egress_rst_n``) also holds readout, the lanes and the
-packetizer, and it is released only when the link side reports that no
-abort flit is pending (see Credits across a reset below).
+credit logic are in a joint reset. The AND of ``core_rst_n`` and
+``link_rst_n`` enters a reset synchronizer on each side, so each side has a
+joint reset edge of its own, in ``clk_core`` and in ``clk_link``. This
+avoids one side of a Gray-pointer FIFO keeping its pointer while the other
+returns to zero. The egress part of the joint reset on the core side
+(``egress_rst_n``) also holds readout, the lanes and the packetizer, and it
+is released only when the link side reports that no abort flit is pending
+(see Credits across a reset below).
 
 .. list-table:: Effect of a reset of one domain alone
    :header-rows: 1
@@ -183,40 +207,52 @@ abort flit is pending (see Credits across a reset below).
      - ``link_rst_n`` alone
      - ``ring_rst_n`` alone
    * - probe ingress
-     - ``pi_ready`` is low in reset and both frame halves are emptied.
+     - ``pi_ready`` falls at the core reset edge and stays low in reset, and
+       both frame halves are emptied. A word taken at the reset edge is
+       lost.
      - unaffected
      - unaffected
    * - readout and egress
      - Readout, lanes, packetizer and both FIFO sides are cleared. The link
-       side closes every cut packet with an abort flit, and readout stays
-       cleared until the last abort flit has been sent.
+       side sends flits from the egress FIFO up to the edge before its
+       joint reset edge and then closes every cut packet with an abort
+       flit. Readout stays cleared until the last abort flit has been sent.
      - The frame being read out is abandoned (readout reports drained).
-       Lanes, packetizer and both FIFO sides are cleared. The adapter is
-       reset with the link, so no packet is open.
+       Lanes, packetizer and both FIFO sides are cleared. ``lk_tx_valid``
+       falls at the link reset edge. The adapter is reset with the link, so
+       no packet is open.
      - unaffected
    * - credits
      - The per-VC sent and returned counts in ``clk_link`` are kept. The
        core reloads its pushed counts from the sent counts.
-     - All counts return to zero together with the adapter's buffers.
+     - All counts return to zero at the link reset edge, together with the
+       adapter's buffers.
      - unaffected
    * - host receive
-     - Both FIFO sides and the force parser are cleared. ``lk_rx_ready`` is
-       low until both joint-reset sides are released. The rest of a packet
-       that was open on ``lk_rx`` is discarded through ``lk_rx_last``.
+     - Both FIFO sides and the force parser are cleared. ``lk_rx_ready``
+       falls at the ``clk_link`` edge before the link side's joint reset
+       edge and stays low until both joint-reset sides are released. A
+       flit taken at that edge is lost with its packet. The rest of a
+       packet that was open on ``lk_rx`` is discarded through
+       ``lk_rx_last``.
      - Both FIFO sides and the force parser are cleared, and a partly
-       received table is dropped.
+       received table is dropped. ``lk_rx_ready`` falls at the ``clk_link``
+       edge before the link reset edge, and a flit taken at that edge is
+       lost.
      - unaffected
    * - force store and force bus
      - Both tables are emptied (counts zero). ``fb_valid``, ``fb_value``
-       and ``fb_mask`` are zero from the first core edge of the reset, and
-       capture strobes in reset are ignored.
+       and ``fb_mask`` fall to zero at the core reset edge. Strobes
+       registered at the reset edge or later in reset are ignored, and a
+       strobe registered at one of the four edges before it gives no
+       vector.
      - The shadow table being written is dropped. The active table, a
        committed shadow table and the force bus are unaffected.
      - unaffected
    * - swap handshake
-     - ``st_req`` is low and a swap in progress is abandoned. After release
-       the requests rise again only once every acknowledgment enabled in
-       ``STOP_MASK`` has fallen.
+     - ``st_req`` falls at the core reset edge and a swap in progress is
+       abandoned. After release the requests rise again only once every
+       acknowledgment enabled in ``STOP_MASK`` has fallen.
      - unaffected
      - unaffected
    * - register ring
@@ -224,11 +260,13 @@ abort flit is pending (see Credits across a reset below).
        reset, so the core uses the ring-side values from the first cycle
        after release.
      - unaffected
-     - Registers return to their reset values, which reach the core. Ring
-       frames in flight are lost.
+     - Registers return to their reset values. The core's copy of the
+       configuration takes the same values at its own reset edge in
+       ``clk_core``. Ring frames in flight are lost.
 
-The bounds below hold from the rise of the reset pin and are the ones the
-testbench checks.
+The bounds below hold from the rise of the reset pin. The testbench checks
+every one but that of the capture strobe. A strobe is registered at the core
+edge that ends the cycle in which ``fb_capture`` is high.
 
 .. list-table:: First access after a reset
    :header-rows: 1
@@ -239,6 +277,10 @@ testbench checks.
    * - ``core_rst_n``
      - ``pi_ready`` high
      - within 5 core edges
+   * - ``core_rst_n``
+     - capture strobe honoured
+     - every strobe registered from the third core edge after the rise
+       (the fourth with a late first synchronizer sample)
    * - ``core_rst_n`` or ``link_rst_n``
      - host flit accepted on ``lk_rx``
      - within 40 link edges of the later of the two pins
@@ -255,12 +297,18 @@ testbench checks.
      - Any word not yet delivered in a complete packet. No word from before
        the reset arrives after release.
    * - ``link_rst_n``
-     - The words of frames not fully delivered when the reset is asserted.
+     - The words of frames not fully delivered when the reset is asserted,
+       and every frame whose swap edge comes before readout leaves its
+       reset, at most 3 link cycles plus 4 core cycles after the release
+       (4 link cycles plus 5 core cycles plus 0.94 ns with the crossing
+       delay and late synchronizer samples).
    * - ``ring_rst_n``
      - none
 
 A frame that completes while readout is held for a pending abort flit after
-a core reset is dropped whole.
+a core reset is dropped whole, and the hold ends at most 4 core cycles after
+the ``clk_link`` edge at which the adapter takes the last abort flit (5 core
+cycles plus 0.94 ns with the crossing delay and a late synchronizer sample).
 
 Credits across a reset. The link side counts, for each VC, the flits sent
 on ``lk_tx`` and the credits returned on ``lk_cr`` in free-running 6-bit
@@ -290,11 +338,15 @@ flits take a credit like any other flit. The link side also keeps an
 open-packet flag for ``lk_rx``, cleared only by ``link_rst_n``. After a core
 reset it accepts and discards flits through the next ``lk_rx_last``.
 
-No port accepts a transfer while the logic behind it is in reset.
-``pi_ready`` and ``lk_rx_ready`` are low, capture strobes are ignored,
-``lk_cr`` returns are counted by link-side logic that is out of reset
-whenever ``link_rst_n`` is high, and ring bytes pass only when
-``ring_rst_n`` is high.
+No port accepts a transfer while the logic behind it is in reset, that is
+after the reset edge of that logic and until it leaves reset. ``pi_ready``
+falls at the core reset edge, so a word can still be taken at that edge,
+and it is lost. ``lk_rx_ready`` falls one ``clk_link`` edge before the link
+side's joint reset edge. Capture strobes are ignored from the core reset
+edge on. ``lk_cr`` returns are counted by link-side logic that is in reset
+only from the link reset edge until its release, and a return taken at the
+edge before the link reset edge is lost with the counts. Ring bytes pass
+only while the ring side is out of reset.
 
 Probe path
 ----------
@@ -407,7 +459,11 @@ because the words are read in order. A VC starved for longer than it takes
 to fill that queue stalls readout as a whole until its credits return.
 
 Egress sends one flit in every link cycle while the egress FIFO holds flits.
-``lk_tx`` has no ready, and the credits guarantee room at the adapter.
+``lk_tx`` has no ready, and the credits guarantee room at the adapter. The
+packetizer pushes at most one flit per core cycle. While a frame drains,
+egress can therefore fill every link cycle in FULL with ``clk_link`` at 1 or
+2 ns and in REDUCED with ``clk_link`` at 2 ns. In REDUCED with ``clk_link``
+at 1 ns it sends at most one flit per core cycle, 0.8 flits per link cycle.
 
 Because a packet stays on one VC, a lane has at most 32 flits in flight.
 The credit round trip, from the push of a flit to the core's use of its
@@ -415,7 +471,7 @@ returned credit, is about 17 to 20 core cycles when the adapter returns the
 credit within 8 link cycles of the flit leaving on ``lk_tx``: the push, the
 egress FIFO crossing, the ``lk_tx`` register, the adapter, the Gray count
 crossing back and the ``credit_ok`` register. With 32 credits a single lane
-can therefore fill every link cycle on its own, with about 40% to spare.
+can therefore keep egress at that rate on its own, with about 40% to spare.
 The adapter must return each credit at most 8 link cycles after its flit
 leaves on ``lk_tx``. The workload run returns credits 6 to 8 link cycles
 after the flit, one credit per link cycle, and measures the egress rate
@@ -551,17 +607,20 @@ handshake. Only ``ring_rst_n`` resets the handshake, on both sides, through
 a reset synchronizer in each domain. The copy therefore keeps running while
 the core is in reset, and the core has the current configuration in its
 first cycle after release. A ring reset returns the RW registers to their
-reset values, and the next copy carries them to the core.
+reset values. It also resets the core side of the copy, whose registers
+(the configuration that the core uses and ``clear_counts``) take their
+reset values at the reset edge of the core-side synchronizer. The core uses
+those reset values until the first copy after the release lands.
 
 ``CTRL.CLEAR_COUNTS`` rides in the same set as a one-time request. A write
 of it sets ``ring_clear`` on the ring side, the next round takes it into
 ``config_hold`` and drops it, and the core registers it in ``clear_counts``
 at the edge that loads the set. ``STAMP_ERRORS`` and ``FORCE_DROPS`` are
 cleared at the next edge, the one from which the core acts on the set, and
-a clear wins over an error counted at that edge. The register is the
-counter-clear revision of the block (``REVISION`` reads 1), made as an ECO
-on the layout of release 1.1. Its outcomes at the ports are given in the
-interface description (Dunakeszi-SOE interface, Counter clear).
+a clear wins over an error counted at that edge. The register belongs to
+the counter-clear revision of the block (``REVISION`` reads 1). Its
+outcomes at the ports are given in the interface description
+(Dunakeszi-SOE interface, Counter clear).
 
 Memories
 --------
@@ -743,11 +802,14 @@ setup) / 1.05 for an input, and (period − external − uncertainty) / 1.05 −
 The port registers of ``pi_``, ``fb_``, ``lk_tx`` and ``lk_cr`` are placed at
 their pins, because these budgets leave room for little more than the wire.
 ``lk_rx`` has no port register. Its inputs go straight to the host FIFO
-write, which takes the whole input budget, and ``lk_rx_ready`` is the AND of
-three registers (the link side of the joint reset, the core side of the
-joint reset synchronized to ``clk_link``, and FIFO not full). In REDUCED
-the same fractions of 1250 ps and 2000 ps leave more, for example 521 ps for
-``pi_data`` and 509 ps for ``fb_value``.
+write, which takes the whole input budget. ``lk_rx_ready`` is formed from
+three ``clk_link`` registers: the second stage of the link-side joint reset
+synchronizer, the last stage of the synchronizer that brings the core side
+of the joint reset to ``clk_link``, and the write side's full flag. It is
+high while the first two are high and the third is low, so it changes only
+just after a ``clk_link`` edge. In REDUCED the same fractions of 1250 ps and
+2000 ps leave more, for example 521 ps for ``pi_data`` and 509 ps for
+``fb_value``.
 
 Crossings
 ~~~~~~~~~
@@ -849,7 +911,8 @@ pin.
      - 930.0 ps
 
 A zero-delay simulation has neither the pin delay nor a metastable sample,
-so there the swap edge is the third core edge after the pin rise.
+so there the swap edge is the third core edge after the pin rise, less than
+3 cycles after it.
 
 Force latency
 ~~~~~~~~~~~~~
