@@ -5,7 +5,7 @@
 if {[info exists ::env(GRT_STEP)]} {
   set step $::env(GRT_STEP)
   set mode $::env(FLOW_MODE)
-  set corner [dict get {setup SS hold FF electrical SS slow SS typical TT fast FF} $step]
+  set corner [dict get {setup SS hold FF slow SS typical TT fast FF} $step]
   source flow/corner.tcl
   read_db $::env(GRT_INPUT)
   source $platform/setRC.tcl
@@ -91,30 +91,6 @@ if {[info exists ::env(GRT_STEP)]} {
     puts $report [format "%s %s at %s: worst slack %.1f ps before repair, %.1f ps after, %d cells added" \
       $step $mode $corner $before [expr {[sta::worst_slack_cmd $check] * 1e12}] \
       [expr {[llength [[ord::get_db_block] getInsts]] - $cells}]]
-    write_db $::env(GRT_OUTPUT)
-    close $report
-    exit
-  }
-
-  # slew and capacitance again
-  # Every repair session routes the design anew, so a net repaired on the first routes can take
-  # a longer route later. On route-l1g the enable net of 16 copies of one clock gate read 241 ps
-  # at the electrical repair and 472 ps on the final routes (383 ps in sign-off at SS), so the
-  # repair is run once more on the routes that detailed routing starts from.
-  if {$step eq "electrical"} {
-    global_route -verbose
-    estimate_parasitics -global_routing
-    set cells [llength [[ord::get_db_block] getInsts]]
-    unset_case_analysis [get_ports {scan_en scan_mode}]
-    global_route -start_incremental
-    repair_design
-    set_case_analysis 0 [get_ports {scan_en scan_mode}]
-    detailed_placement
-    global_connect
-    global_route -end_incremental -verbose -congestion_report_file $out/reports/5_1_congestion_electrical.rpt
-    estimate_parasitics -global_routing
-    puts $report "electrical repair on the final routes: [expr {[llength [[ord::get_db_block] getInsts]] - $cells}] cells added"
-    report_check_types -max_slew -max_capacitance -violators >> $out/reports/5_1_grt.rpt
     write_db $::env(GRT_OUTPUT)
     close $report
     exit
@@ -332,7 +308,7 @@ close $report
 write_db $out/5_1_grt_electrical.odb
 
 # setup at SS, hold at FF in every mode, then the final judgement
-set steps {setup FULL hold FULL hold REDUCED hold SHIFT electrical FULL slow FULL slow REDUCED slow SHIFT fast FULL fast REDUCED fast SHIFT typical FULL}
+set steps {setup FULL hold FULL hold REDUCED hold SHIFT slow FULL slow REDUCED slow SHIFT fast FULL fast REDUCED fast SHIFT typical FULL}
 set input $out/5_1_grt_electrical.odb
 foreach {step mode} $steps {
   set output $out/5_1_grt_${step}_$mode.odb
@@ -341,7 +317,7 @@ foreach {step mode} $steps {
       openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) flow/global_route.tcl > $log 2>@1}]} {
     error "global route step $step in $mode failed, see $log"
   }
-  if {$step in {setup hold electrical}} {
+  if {$step in {setup hold}} {
     set input $output
   }
 }
