@@ -13,6 +13,7 @@ all: cts
 -include flow/views.mk
 -include scripts/lanes.mk
 -include scripts/sim_timed.mk
+-include scripts/reset_sweep.mk
 -include scripts/clear.mk
 
 lock:
@@ -51,7 +52,7 @@ ci-floorplan: build/soe/3_place.odb
 # SIGNOFF_ARGS passes options such as --record to the sign-off run.
 SIGNOFF_ARGS ?=
 OWN_CHECKS = check-floorplan check-util check-slvt check-clocks check-mux-phase sim-scan sim-xprop sim-rate-switch \
-	sim-rate-switch-timed sim-force-drops clear-formal
+	sim-rate-switch-timed sim-reset-sweep-timed sim-force-drops clear-formal
 
 # the own checks' settings for the layout (sign-off's own extraction, one SPEF for each corner)
 OWN_VARS = FLOORPLAN_ODB=$(FLOW_OUT)/6_final.odb SCAN_STAGE=stitched UTIL_ODB=$(FLOW_OUT)/6_final.odb \

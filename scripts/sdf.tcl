@@ -2,7 +2,16 @@ set corner $::env(SDF_CORNER)
 if {$corner ni {SS TT FF}} {
   error "SDF_CORNER is $corner, expected SS, TT or FF"
 }
-foreach name {SDF_ODB SDF_SPEF} {
+# SDF_ESTIMATE=placement takes the parasitics from the placement of SDF_ODB in place of a SPEF
+set estimate [expr {[info exists ::env(SDF_ESTIMATE)] ? $::env(SDF_ESTIMATE) : ""}]
+if {$estimate ni {"" placement}} {
+  error "SDF_ESTIMATE is $estimate, expected placement or nothing"
+}
+set inputs [expr {$estimate eq "" ? {SDF_ODB SDF_SPEF} : {SDF_ODB}}]
+foreach name $inputs {
+  if {![info exists ::env($name)]} {
+    error "$name is not set"
+  }
   if {![file readable $::env($name)]} {
     error "$name: cannot read $::env($name)"
   }
@@ -24,7 +33,12 @@ read_liberty $lib_dir/fakeram_256x128.lib
 read_liberty $lib_dir/fakeram_256x64.lib
 
 read_db $::env(SDF_ODB)
-read_spef $::env(SDF_SPEF)
+if {$estimate eq ""} {
+  read_spef $::env(SDF_SPEF)
+} else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # port drive and load as in the mode constraints
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -50,4 +64,4 @@ if {$cells == 0 || $interconnects == 0} {
   error "$sdf.new has $cells cells and $interconnects interconnects"
 }
 file rename -force $sdf.new $sdf
-puts "$sdf: corner $corner, $cells cells, $interconnects interconnects"
+puts "$sdf: corner $corner, $cells cells, $interconnects interconnects[expr {$estimate eq "" ? "" : ", parasitics estimated from the placement"}]"
