@@ -9,7 +9,7 @@ the ``credit_starve`` bench run, and R10 from the short clock phase that
 the ``rate_switch`` run excused in core resets. Each fix is part of the
 specification. The status column gives what has run so far. A bench run
 named there passes on the RTL. The routed figures come from the layout of
-record, route-l1f, where sign-off's ``gatesim`` check ran every bench run on
+record, route-l1g, where sign-off's ``gatesim`` check ran every bench run on
 the final netlist.
 
 .. list-table:: Findings
@@ -40,9 +40,13 @@ the final netlist.
        period in FULL and REDUCED and one case with readout still
        draining, on RTL and on the routed netlist. Sign-off timing,
        max-delay item for ``st_ack``.
-     - ``swap_latency`` passes on the RTL, at most 2.95 cycles in FULL and
-       REDUCED, and on the final netlist (sign-off ``gatesim``). The
-       ``st_ack`` max-delay items pass in sign-off timing.
+     - ``swap_latency`` passes on the RTL in FULL and REDUCED, where the
+       swap edge is the third core edge after the pin, under 3 cycles in
+       zero delay (2829 ps in FULL with the acknowledgment 1 ps after a
+       core edge), and on the final netlist (sign-off ``gatesim``). With
+       the pin delay and a late synchronizer sample the bound is under 4
+       cycles plus 0.32 ns, against the limit of 5. The ``st_ack``
+       max-delay items pass in sign-off timing.
    * - R2
      - high
      - A 256-entry force packet takes 514 ns in REDUCED, while a
@@ -298,7 +302,7 @@ as the plan: concrete failing cases only. The reviewed proposal carried the
 clear in the RW set, cleared the counters through logic at the copy edge,
 and marked the revision in ``ID``. Findings E1 to E6 come from that review,
 worked edge by edge and in a zero-delay model of the register copy. The
-fixes are in the specification and in the revision's RTL patch.
+fixes are in the specification and in the RTL.
 
 .. list-table:: Findings on the counter-clear revision
    :header-rows: 1
@@ -405,6 +409,46 @@ fixes are in the specification and in the revision's RTL patch.
      - ``ring_clear`` passes on the RTL with six ``clk_sel`` switches 0 to
        30 ns after byte 5, each clear taking effect once, within the bound
        plus 10.97 ns.
+
+Reset assertion
+---------------
+
+A later reading of the RTL against the specification's resets, each
+asserted at any point of any clock's cycle, found one fault with four
+failing cases. Its fix is in the specification (Resets) and the RTL.
+
+.. list-table:: Findings on the reset assertion
+   :header-rows: 1
+   :widths: 4 6 30 30 22 8
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - S1
+     - high
+     - Each domain's reset synchronizer cleared both stages from the pin,
+       and its output was a logic term of registers outside that reset.
+       With ``core_rst_n`` falling alone just before a ``clk_link`` edge,
+       a flit could leave on ``lk_tx`` uncounted (the VC then stalled for
+       good), the adapter and the block could disagree on the last flit of
+       a host packet (the next table lost, or a drop counted), and the
+       force bus could show a torn vector. A ``ring_rst_n`` falling just
+       before a core edge could tear the core's ``FRAME_WORDS``,
+       ``STOP_MASK`` or ``VC_MASK`` for one edge.
+     - The pin clears only the first stage, and the second stage samples
+       it, so every register, logic term and port of a domain enters reset
+       at one clock edge. The clock mux keeps its own synchronizers and
+       retimes them on its falling edges.
+     - ``make sim-reset-sweep-timed``, a timed simulation of the netlist
+       with the fall of each reset swept across a ``clk_link`` and a
+       ``clk_core`` cycle under traffic. The bench's reset runs.
+     - The sweep fails on the netlist before the repair in every core
+       run (torn force vectors, a lost host table, a stalled VC) and
+       passes 400 falls on route-l1g. The ring sweep passes on both, so
+       the torn configuration is argued from the RTL only.
 
 Bench results
 -------------

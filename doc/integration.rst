@@ -15,18 +15,15 @@ specification).
 Every layout figure in this manual comes from route-l1f (run record "Sixth
 routed layout (route-l1f)"), the layout of release 1.1. Figures described
 as measured were printed by the project's port-latency script on that run's
-routed database and SPEF, as given in Refreshing the figures. The layout
-handed over from release 1.2.1 is eco-clear (run record "Counter-clear ECO
-(eco-clear)"), which is route-l1f with 54 cells added near the register
-ring node and no cell, pin or clock tree branch of route-l1f moved. The
-same script on release 1.2.1's eco-clear (the empty-folder rebuild of
-release 1.2.1) gives every figure of this manual within 0.5 ps of
-route-l1f's, the largest change being the mean ``clk_ring`` arrival in
-SHIFT at SS (0.5 ps later), and within 0.2 ps of release 1.2's eco-clear,
-so the tables stand for both layouts. Its scan chains differ as given
-under Scan and test modes. The sign-off command passes route-l1f and
-eco-clear in every mode, the ECO's own goals included. The items that it does
-not judge are listed in Known limits.
+routed database and SPEF, as given in Refreshing the figures. The same
+script on release 1.2.1's eco-clear, route-l1f with 54 cells added, gives
+every figure within 0.5 ps of route-l1f's. The layout of the current
+sources, route-l1g, is built again from synthesis (run record "Retimed
+reset assertion and the seventh routed layout (route-l1g)"), and the script
+has not been run on it, so its pin figures, ``clk_core_out`` latencies and
+scan chain lengths can differ from the tables below. The reset behaviour
+described here is that of the current sources. The items that sign-off
+does not judge are listed in Known limits.
 
 Pins
 ----

@@ -309,5 +309,28 @@ given separately.
      - 43,220 + 4,428 taps
      - 7,459 cells (sign-off)
      - :doc:`eco_clear`
+   * - route-l1g
+     - 1
+     - ``make -j3 final views report`` from an empty build folder on commit 1c0243e (retimed reset, counter clear in the RTL), then ``make -j3 signoff SIGNOFF_ARGS=--record``: SIGNOFF FAIL on ``electrical`` alone (16 clock-gate enable pins at up to 383 ps at SS), own checks 11 passed; the layout of record
+     - +37.9 (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - 0
+     - 0 markers, sign-off drc and lvs passed
+     - 43,549 + 4,428 taps
+     - 7,475 cells (sign-off)
+     - :doc:`route_l1g`
+   * - route-l1g, build 2
+     - 1
+     - build 1 again from the global-route stage with a second slew repair on the final routes (commit 60013aa, since restored): SIGNOFF FAIL on ``clocks`` (clock-pin slew 95 ps at TT) and ``electrical`` (26 pins at up to 324 ps at FF); not kept
+     - +34.5 (sign-off)
+     - 0
+     - +2.0 (sign-off)
+     - 0
+     - 0 markers, sign-off drc and lvs passed
+     - 
+     - 7,475 cells (sign-off)
+     - :doc:`route_l1g`
+
 The bench, mutant and model-checking runs are recorded in
 :doc:`bench_bringup`, :doc:`bench_results` and :doc:`protocol_models`.
