@@ -1,7 +1,8 @@
-.PHONY: global-route route eco final
+.PHONY: global-route route route-slew eco final
 
 global-route: $(FLOW_OUT)/5_1_grt.odb
 route: $(FLOW_OUT)/5_route.odb
+route-slew: $(FLOW_OUT)/5_route_slew.odb
 eco: $(FLOW_OUT)/5_2_eco.odb
 final: $(FLOW_OUT)/6_final.gds
 
@@ -17,15 +18,31 @@ $(FLOW_OUT)/5_route.digest: $(FLOW_OUT)/5_1_grt.odb FORCE
 $(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/5_route.digest
 	$(call flow_run,$(FLOW_OPENROAD) flow/route.tcl,5_route)
 
+# slew repair on the routed database: a buffer on each signal net that a flavor swap cannot
+# bring under 300 ps at SS, routed incrementally (flow/eco_slew.tcl)
+$(FLOW_OUT)/5_route_slew.digest: $(FLOW_OUT)/5_route.odb FORCE
+	@$(call flow_digest,$< $(FLOW_SETUP) $(FLOW_SDC) flow/eco_slew.tcl flow/corner.tcl,openroad -version)
+
+$(FLOW_OUT)/5_route_slew.odb: $(FLOW_OUT)/5_route_slew.digest
+	@rm -f $@ $(FLOW_OUT)/reports/5_route_slew.rpt $(FLOW_OUT)/reports/5_route_slew.nets
+	ECO_SLEW_STEP=find ECO_INPUT=$(FLOW_OUT)/5_route.odb ECO_SLEW_LIST=$(FLOW_OUT)/reports/5_route_slew.nets \
+	  $(call flow_run,$(FLOW_OPENROAD) flow/eco_slew.tcl,5_route_slew_find)
+	ECO_INPUT=$(FLOW_OUT)/5_route.odb ECO_SLEW_LIST=$(FLOW_OUT)/reports/5_route_slew.nets ECO_OUTPUT=$(FLOW_OUT)/5_route_slew_unchecked.odb \
+	  $(call flow_run,$(FLOW_OPENROAD) flow/eco_slew.tcl,5_route_slew)
+	ECO_SLEW_STEP=check ECO_INPUT=$(FLOW_OUT)/5_route_slew_unchecked.odb ECO_SLEW_LIST=$(FLOW_OUT)/reports/5_route_slew.nets \
+	  $(call flow_run,$(FLOW_OPENROAD) flow/eco_slew.tcl,5_route_slew_check)
+	@mv $(FLOW_OUT)/5_route_slew_unchecked.odb $@
+	@cat $(FLOW_OUT)/reports/5_route_slew.rpt
+
 # hold and enable-slew repair on the routed database by flavor swaps, which keep every wire;
 # FULL first, then REDUCED, then SHIFT for the scan paths
-$(FLOW_OUT)/5_2_eco.digest: $(FLOW_OUT)/5_route.odb FORCE
+$(FLOW_OUT)/5_2_eco.digest: $(FLOW_OUT)/5_route_slew.odb FORCE
 	@$(call flow_digest,$< $(FLOW_SETUP) $(FLOW_SDC) flow/eco.tcl flow/eco_skew.tcl flow/corner.tcl,openroad -version)
 
 $(FLOW_OUT)/5_2_eco.odb: $(FLOW_OUT)/5_2_eco.digest
-	ECO_INPUT=$(FLOW_OUT)/5_route.odb ECO_LIST=$(FLOW_OUT)/reports/5_2_eco_FULL.swaps FLOW_MODE=FULL \
+	ECO_INPUT=$(FLOW_OUT)/5_route_slew.odb ECO_LIST=$(FLOW_OUT)/reports/5_2_eco_FULL.swaps FLOW_MODE=FULL \
 	  $(call flow_run,$(FLOW_OPENROAD) flow/eco.tcl,5_2_eco_FULL)
-	ECO_INPUT=$(FLOW_OUT)/5_route.odb ECO_SWAPS=$(FLOW_OUT)/reports/5_2_eco_FULL.swaps ECO_OUTPUT=$(FLOW_OUT)/5_2_eco_FULL.odb \
+	ECO_INPUT=$(FLOW_OUT)/5_route_slew.odb ECO_SWAPS=$(FLOW_OUT)/reports/5_2_eco_FULL.swaps ECO_OUTPUT=$(FLOW_OUT)/5_2_eco_FULL.odb \
 	  $(call flow_run,$(FLOW_OPENROAD) flow/eco.tcl,5_2_eco_FULL_apply)
 	ECO_INPUT=$(FLOW_OUT)/5_2_eco_FULL.odb ECO_LIST=$(FLOW_OUT)/reports/5_2_eco_REDUCED.swaps FLOW_MODE=REDUCED \
 	  $(call flow_run,$(FLOW_OPENROAD) flow/eco.tcl,5_2_eco_REDUCED)
@@ -74,4 +91,4 @@ $(FLOW_OUT)/reports/6_report.rpt: $(FLOW_OUT)/6_report.digest
 	    grep -h "worst slack" $(FLOW_OUT)/reports/6_report_$${mode}_$$corner.rpt | tee -a $@.new; \
 	  done; \
 	done
-	@mv $@.new $@
+	@mv $(FLOW_OUT)/5_route_slew_unchecked.odb $@
