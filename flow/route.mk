@@ -91,4 +91,4 @@ $(FLOW_OUT)/reports/6_report.rpt: $(FLOW_OUT)/6_report.digest
 	    grep -h "worst slack" $(FLOW_OUT)/reports/6_report_$${mode}_$$corner.rpt | tee -a $@.new; \
 	  done; \
 	done
-	@mv $(FLOW_OUT)/5_route_slew_unchecked.odb $@
+	@mv $@.new $@
