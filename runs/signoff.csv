@@ -2,19 +2,19 @@ name,figure,value
 soe,bench_cycles,4240
 soe,bench_egress_rate_pct,100
 soe,bench_ingress_rate_pct,100
-soe,cell_area_um2,7474.61
+soe,cell_area_um2,7474.76
 soe,core_area_um2,27315.7
 soe,die_area_um2,27680.1
 soe,excepted_endpoints,3860
 soe,exceptions,29
-soe,hold_slack_ns,0.004315
+soe,hold_slack_ns,0.004318
 soe,max_delays_ns,1.24
 soe,period_ns,0.9434
-soe,power_mw,70.7456
-soe,setup_slack_ns,0.037867
+soe,power_mw,70.7461
+soe,setup_slack_ns,0.037789
 soe,synth_cells,35449
 soe,timed_endpoints,75960
-soe,wire_length_um,320828
+soe,wire_length_um,320826
 soe-eco,bench_cycles,4240
 soe-eco,bench_egress_rate_pct,100
 soe-eco,bench_ingress_rate_pct,100
