@@ -14,6 +14,9 @@
 # after it streams to GDS with M2 ends cut short, so the session that writes never extracts.
 
 set slew_limit 300.0
+if {[info exists ::env(ECO_SLEW_LIMIT)]} {
+  set slew_limit $::env(ECO_SLEW_LIMIT)
+}
 set buffer_master BUFx6f_ASAP7_75t_L
 
 proc extracted_session {input} {
@@ -100,9 +103,10 @@ if {[info exists ::env(ECO_SLEW_STEP)] && $::env(ECO_SLEW_STEP) eq "check"} {
   foreach line [split [read $file] \n] {
     if {[llength $line] != 4} continue
     set name [lindex $line 0]
-    foreach net [list [$block findNet $name] [$block findNet ${name}_slew]] {
+    foreach net_name [list $name ${name}_slew] {
+      set net [$block findNet $net_name]
       if {$net eq "NULL"} {
-        error "net missing after the repair: $name"
+        error "net missing after the repair: $net_name"
       }
       set slew [load_slew $net]
       puts $report [format "%-40s %6.1f ps at SS after the repair" [$net getName] $slew]

@@ -92,3 +92,26 @@ $(FLOW_OUT)/reports/6_report.rpt: $(FLOW_OUT)/6_report.digest
 	  done; \
 	done
 	@mv $@.new $@
+
+# the slew stage's check on two bad inputs, each expected to fail: the database before the
+# repair, and the repaired one against a 50 ps limit
+.PHONY: check-route-slew-faults
+SLEW_FAULT_DIR = $(FLOW_OUT)/slew_faults
+check-route-slew-faults: $(FLOW_OUT)/5_route_slew.odb
+	@rm -rf $(SLEW_FAULT_DIR) && mkdir -p $(SLEW_FAULT_DIR)/unrepaired/reports $(SLEW_FAULT_DIR)/limit/reports
+	@if FLOW_OUT=$(SLEW_FAULT_DIR)/unrepaired ECO_SLEW_STEP=check ECO_INPUT=$(FLOW_OUT)/5_route.odb \
+	    ECO_SLEW_LIST=$(FLOW_OUT)/reports/5_route_slew.nets $(FLOW_OPENROAD) flow/eco_slew.tcl \
+	    > $(SLEW_FAULT_DIR)/unrepaired.log 2>&1; then \
+	  echo "FAIL the slew check passed the database before the repair"; exit 1; \
+	fi; \
+	grep -q "net missing after the repair" $(SLEW_FAULT_DIR)/unrepaired.log \
+	  || { echo "FAIL the slew check stopped for another reason:"; tail -5 $(SLEW_FAULT_DIR)/unrepaired.log; exit 1; }
+	@echo "caught: database before the repair"
+	@if FLOW_OUT=$(SLEW_FAULT_DIR)/limit ECO_SLEW_STEP=check ECO_SLEW_LIMIT=50 ECO_INPUT=$(FLOW_OUT)/5_route_slew.odb \
+	    ECO_SLEW_LIST=$(FLOW_OUT)/reports/5_route_slew.nets $(FLOW_OPENROAD) flow/eco_slew.tcl \
+	    > $(SLEW_FAULT_DIR)/limit.log 2>&1; then \
+	  echo "FAIL the slew check passed a 50 ps limit"; exit 1; \
+	fi; \
+	grep -q "repaired nets still over" $(SLEW_FAULT_DIR)/limit.log \
+	  || { echo "FAIL the slew check stopped for another reason:"; tail -5 $(SLEW_FAULT_DIR)/limit.log; exit 1; }
+	@echo "caught: 50 ps limit"
