@@ -12,18 +12,16 @@ registers and the rules behind them are given in the interface description
 (Dunakeszi-SOE interface) and the specification (Dunakeszi-SOE
 specification).
 
-Every layout figure in this manual comes from route-l1f (run record "Sixth
-routed layout (route-l1f)"), the layout of release 1.1. Figures described
-as measured were printed by the project's port-latency script on that run's
-routed database and SPEF, as given in Refreshing the figures. The same
-script on release 1.2.1's eco-clear, route-l1f with 54 cells added, gives
-every figure within 0.5 ps of route-l1f's. The layout of the current
-sources, route-l1g, is built again from synthesis (run record "Retimed
-reset assertion and the seventh routed layout (route-l1g)"), and the script
-has not been run on it, so its pin figures, ``clk_core_out`` latencies and
-scan chain lengths can differ from the tables below. The reset behaviour
-described here is that of the current sources. The items that sign-off
-does not judge are listed in Known limits.
+Every layout figure in this manual comes from route-l1h (run record "Slew
+repair on the routed database (route-l1h)"), the layout of the current
+sources, built from synthesis with a buffer added on the routed database
+to the enable net of the clock-gate copies. Figures described as measured
+were printed by the project's port-latency script on that run's routed
+database and SPEF, as given in Refreshing the figures. The timing, clock,
+IR drop and scan figures come from the sign-off run of route-l1h and the
+project's own checks on it. The reset behaviour described here is that of
+the current sources. The items that sign-off does not judge are listed in
+Known limits.
 
 Pins
 ----
@@ -34,7 +32,7 @@ routing track. The span below runs from the centre of the first pin of a
 group to the centre of its last, measured along the edge from the
 southwest corner of the die.
 
-.. list-table:: Pins by edge, measured on route-l1f
+.. list-table:: Pins by edge, measured on route-l1h
    :header-rows: 1
 
    * - ports
@@ -95,7 +93,7 @@ Within a group the pins are evenly spaced, and every bus has bit 0 at the
 start of the span (the south end of a vertical edge, the west end of the
 north edge). The clock, reset and test pins are placed as follows.
 
-.. list-table:: Clock, reset and test pins, measured on route-l1f
+.. list-table:: Clock, reset and test pins, measured on route-l1h
    :header-rows: 1
 
    * - pin
@@ -169,7 +167,7 @@ PLL inputs and the keep-out
 
 The PLL keep-out is the square from x 0 to 30 um and y 0 to 30 um at the
 southwest corner of the die. It has no rows, and a hard placement blockage
-and routing obstructions on M1 to M6 cover it. On route-l1f the project's
+and routing obstructions on M1 to M6 cover it. On route-l1h the project's
 floorplan check finds no instance inside, and no supply or signal shape
 below M7 lies in it. Above M6 it is crossed by the M7, M8 and M9 straps of
 the supply grid with their vias and by the two PLL wires on M7, which are
@@ -178,7 +176,7 @@ the only signal nets over the keep-out.
 ``pll_hi`` and ``pll_lo`` are M7 pins on the south edge, within the
 keep-out's width. The chip brings both PLL outputs to them on M7. Inside
 the block each wire runs north on M7 over the whole keep-out (29.952 um of
-M7 inside it on route-l1f) to its input buffer just north of the
+M7 inside it on route-l1h) to its input buffer just north of the
 keep-out, beside the glitch-free mux, the ``clk_core`` test mux and the
 root buffer. ``clk_sel`` and ``clk_core_out`` are the lowest pins of the
 west edge, just above the keep-out and next to that root.
@@ -241,16 +239,16 @@ and ``clk_sel`` can finish a switch one edge apart from this one and lose
 or repeat a word. In SHIFT the pin carries ``scan_clk``.
 
 The latency below is measured from the edge at the PLL pin (``scan_clk``
-in SHIFT) to the ``clk_core_out`` pin with the SPEF of route-l1f and
+in SHIFT) to the ``clk_core_out`` pin with the SPEF of route-l1h and
 5 fF on the pin, as the block's SDC sets. A larger load in the chip makes
 it longer. The nominal edges are timed without derate, and the early and
 late figures carry the block's 5% derate as sign-off applies it. The SDC
 also puts a ``BUFx4_ASAP7_75t_R`` driver on every input, which is included
 here. Without it both edges reach the pin about 15 ps earlier at SS in
-FULL (272.35 ps rising, 290.90 ps falling), which is what the Liberty views
+FULL (243.96 ps rising, 262.51 ps falling), which is what the Liberty views
 give, because they are written without port drivers.
 
-.. list-table:: ``clk_core_out`` latency from the PLL pin, measured on route-l1f (ps)
+.. list-table:: ``clk_core_out`` latency from the PLL pin, measured on route-l1h (ps)
    :header-rows: 1
 
    * - mode
@@ -261,58 +259,58 @@ give, because they are written without port drivers.
      - falling, early to late
    * - FULL
      - SS
-     - 287.6
-     - 305.7
-     - 257.1 to 302.0
-     - 271.1 to 321.0
+     - 259.2
+     - 277.3
+     - 234.2 to 272.2
+     - 247.4 to 291.1
    * - FULL
      - TT
-     - 218.0
-     - 229.1
-     - 196.0 to 228.9
-     - 203.6 to 240.5
+     - 198.2
+     - 208.6
+     - 179.7 to 208.1
+     - 186.4 to 219.0
    * - FULL
      - FF
-     - 179.2
-     - 186.4
-     - 161.6 to 188.1
-     - 165.8 to 195.7
+     - 164.9
+     - 171.2
+     - 149.9 to 173.1
+     - 153.1 to 179.8
    * - REDUCED
      - SS
-     - 286.5
-     - 305.9
-     - 255.7 to 300.8
-     - 270.8 to 321.2
+     - 263.7
+     - 282.6
+     - 238.0 to 276.9
+     - 252.0 to 296.8
    * - REDUCED
      - TT
-     - 217.2
-     - 229.2
-     - 194.9 to 228.0
-     - 203.3 to 240.6
+     - 201.3
+     - 212.5
+     - 182.3 to 211.4
+     - 189.6 to 223.1
    * - REDUCED
      - FF
-     - 178.5
-     - 186.6
-     - 160.6 to 187.5
-     - 165.6 to 195.9
+     - 167.3
+     - 174.3
+     - 151.7 to 175.6
+     - 155.6 to 183.0
    * - SHIFT
      - SS
-     - 424.5
-     - 450.5
-     - 384.7 to 445.7
-     - 404.6 to 473.1
+     - 413.1
+     - 438.5
+     - 377.9 to 433.8
+     - 396.6 to 460.5
    * - SHIFT
      - TT
-     - 321.8
-     - 342.8
-     - 293.0 to 337.9
-     - 308.2 to 359.9
+     - 314.2
+     - 335.3
+     - 288.0 to 329.9
+     - 303.1 to 352.1
    * - SHIFT
      - FF
-     - 262.3
-     - 279.9
-     - 239.6 to 275.5
-     - 251.5 to 293.9
+     - 257.2
+     - 275.4
+     - 236.4 to 270.0
+     - 248.9 to 289.2
 
 The falling edge reaches the pin later than the rising edge. The
 difference builds up along the buffers of the tree, each of which passes a
@@ -322,7 +320,7 @@ to at least 470 ps (Dunakeszi-SOE specification, Clock mux duty). The high
 phase at the pin is half the period plus the difference of the two nominal
 edges, and the low phase is half the period less it.
 
-.. list-table:: ``clk_core_out`` phases at the pin, nominal, measured on route-l1f (ps)
+.. list-table:: ``clk_core_out`` phases at the pin, nominal, measured on route-l1h (ps)
    :header-rows: 1
 
    * - mode
@@ -331,12 +329,12 @@ edges, and the low phase is half the period less it.
      - FF high / low
    * - FULL
      - 489.8 / 453.6
-     - 482.8 / 460.6
-     - 478.9 / 464.5
+     - 482.1 / 461.3
+     - 478.0 / 465.4
    * - REDUCED
-     - 644.4 / 605.6
-     - 637.0 / 613.0
-     - 633.1 / 616.9
+     - 643.9 / 606.1
+     - 636.2 / 613.8
+     - 632.0 / 618.0
 
 A neighbour that uses only the rising edge of ``clk_core_out`` is not
 affected. A neighbour that also uses the falling edge must allow for a low
@@ -403,7 +401,7 @@ own part of them (0.94 ns, and 0.30 ns from ``st_ack`` to its first
 synchronizer stage), and so it does for the chain ports in FULL and
 REDUCED.
 
-.. list-table:: Mean register arrival from the clock pin, measured on route-l1f (ps)
+.. list-table:: Mean register arrival from the clock pin, measured on route-l1h (ps)
    :header-rows: 1
 
    * - mode
@@ -413,49 +411,49 @@ REDUCED.
      - ``clk_ring``
    * - FULL
      - SS
-     - 286.1
-     - 166.3
-     - 113.5
+     - 271.1
+     - 166.7
+     - 113.2
    * - FULL
      - TT
-     - 224.3
-     - 126.7
-     - 87.0
+     - 211.7
+     - 126.9
+     - 85.2
    * - FULL
      - FF
-     - 191.2
-     - 105.4
-     - 72.9
+     - 180.2
+     - 105.5
+     - 71.0
    * - REDUCED
      - SS
-     - 284.8
-     - 166.3
-     - 113.5
+     - 275.4
+     - 166.7
+     - 113.2
    * - REDUCED
      - TT
-     - 223.3
-     - 126.7
-     - 87.0
+     - 214.6
+     - 126.9
+     - 85.2
    * - REDUCED
      - FF
-     - 190.4
-     - 105.4
-     - 72.9
+     - 182.4
+     - 105.5
+     - 71.0
    * - SHIFT
      - SS
-     - 421.8
-     - 301.4
-     - 215.4
+     - 423.7
+     - 310.7
+     - 213.2
    * - SHIFT
      - TT
-     - 327.3
-     - 226.3
-     - 162.7
+     - 326.8
+     - 231.7
+     - 159.2
    * - SHIFT
      - FF
-     - 273.8
-     - 183.8
-     - 132.8
+     - 271.9
+     - 186.7
+     - 129.2
 
 The mean is taken as sign-off takes it, midway between the early and the
 late arrival at each register, with the 5% derate and the SDC's input
@@ -490,10 +488,10 @@ For the neighbours on ``pi_`` and ``fb_``, ``s`` is the offset of
 in the same way as the mean (midway between early and late), is given
 below. A late neighbour clock takes from the input budget and from the
 hold margin of the outputs, because the block's outputs are only held
-until the mean arrival. On route-l1f the pin leads the mean, so ``s`` is
+until the mean arrival. On route-l1h the pin leads the mean, so ``s`` is
 negative until the chip's clock delay to the neighbour exceeds that lead.
 
-.. list-table:: ``clk_core_out`` offset from the mean ``clk_core`` arrival, measured on route-l1f (ps)
+.. list-table:: ``clk_core_out`` offset from the mean ``clk_core`` arrival, measured on route-l1h (ps)
    :header-rows: 1
 
    * - mode
@@ -501,17 +499,17 @@ negative until the chip's clock delay to the neighbour exceeds that lead.
      - TT
      - FF
    * - FULL
-     - −6.6
-     - −11.9
-     - −16.3
+     - −17.9
+     - −17.8
+     - −18.7
    * - REDUCED
-     - −6.6
-     - −11.9
-     - −16.3
+     - −17.9
+     - −17.7
+     - −18.8
    * - SHIFT
-     - −6.6
-     - −11.9
-     - −16.2
+     - −17.8
+     - −17.9
+     - −18.7
 
 For the link adapter and the register ring, which supply ``clk_link`` and
 ``clk_ring`` themselves, ``s`` is the arrival at their own port registers
@@ -674,7 +672,7 @@ the minimum spacing, VSS 1.3 um below the row and VDD 1.3 um above it, so
 the current of a contact crosses at most 1.3 um of M9 to reach M8 of its
 own rail.
 
-.. list-table:: M9 straps, measured on route-l1f
+.. list-table:: M9 straps, measured on route-l1h
    :header-rows: 1
 
    * - rail
@@ -694,10 +692,10 @@ own rail.
 The block's share of the static IR drop is at most 3% on each rail, at the
 power of the workload run with the SRAM allowances of the specification
 (Dunakeszi-SOE specification, Cell mix and IR drop). The sign-off run of
-route-l1f took the drop under the feed above, with ideal supplies at the
-27 VDD and 30 VSS contacts, at 70.5 mW at TT.
+route-l1h took the drop under the feed above, with ideal supplies at the
+27 VDD and 30 VSS contacts, at 70.75 mW at TT.
 
-.. list-table:: Static IR drop under the feed above, sign-off of route-l1f
+.. list-table:: Static IR drop under the feed above, sign-off of route-l1h
    :header-rows: 1
 
    * - rail
@@ -706,12 +704,12 @@ route-l1f took the drop under the feed above, with ideal supplies at the
      - worst point, x and y (um)
    * - VDD
      - 3%
-     - 1.04% (7.31 mV)
-     - 199.15, 91.53 (a ``clk_link`` tree buffer)
+     - 0.96% (6.75 mV)
+     - 199.395, 85.59 (the output buffer of ``lk_tx_data[31]``)
    * - VSS
      - 3%
-     - 0.83% (5.84 mV)
-     - 75.08, 21.36 (a force store SRAM)
+     - 0.89% (6.2 mV)
+     - 65.475, 121.5 (a hold buffer)
 
 Scan and test modes
 -------------------
@@ -743,7 +741,7 @@ also the test enable of every clock gate. With ``scan_en`` low every scan
 flip-flop takes its D input and every clock gate follows its enable. No
 mode of the SDC times capture.
 
-.. list-table:: Scan chains on route-l1f
+.. list-table:: Scan chains on route-l1h
    :header-rows: 1
 
    * - chain
@@ -753,19 +751,15 @@ mode of the SDC times capture.
    * - 0 to 5
      - ``scan_in[0]`` to ``scan_in[5]``, ``scan_out[0]`` to ``scan_out[5]``
      - ``clk_core``
-     - 1,686, 1,687, 1,687, 1,686, 1,687, 1,687
+     - 1,687, 1,687, 1,688, 1,687, 1,687, 1,688
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - ``clk_link``
-     - 1,416
+     - 1,418
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``clk_ring``
-     - 200
-
-In eco-clear, chain 2 has 1,688 flip-flops (``clear_counts`` added) and
-chain 7 has 202 (``ring_clear`` and ``config_hold[26]`` added), as the
-scan-shift simulation of eco-clear found.
+     - 203
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and every flip-flop
 of a chain is clocked from the chain's root. In SHIFT each root gets a
@@ -773,7 +767,7 @@ clock of its own generated from ``scan_clk``, and the chain's ports are
 timed against it with 4 ns of external delay each way (10 ns period,
 300 ps setup and 8 ps hold uncertainty). ``pll_hi`` and ``pll_lo`` keep running
 and clock only the mux. The chain lengths come from the scan-shift
-simulation of route-l1f, which shifted four patterns through every chain.
+simulation of route-l1h, which shifted four patterns through every chain.
 
 Hand-off views
 --------------
@@ -797,8 +791,8 @@ arc from the clock pin of the mode (``pll_hi`` in FULL, ``pll_lo`` in
 REDUCED, ``scan_clk`` in SHIFT), whose rise and fall tables give the two
 edges of that clock. ``make views`` times every port arc of every view
 against flat timing of the block at its corner and fails if one differs
-by more than 3 ps. On route-l1f the 402 arcs of the nine views are within
-1.63 ps, the largest difference being the rising ``clk_core_out`` arc at
+by more than 3 ps. On route-l1h the 402 arcs of the nine views are within
+1.86 ps, the largest difference being the rising ``clk_core_out`` arc at
 SS in each mode.
 
 When the block is timed flat from its netlist and SPEF, the SDC of each
@@ -814,24 +808,26 @@ keeps the complete list of open items, with each one and its cause in the
 sign-off's pending list. The items that matter for integration are these.
 
 - The ``clk_core`` skew over the registers with common-path credit is
-  72.0 ps at SS in FULL and REDUCED on sign-off's parasitics of route-l1f
-  (67.2 ps at TT, 67.3 ps at FF), within the project's 80 ps, and the
-  insertion is 337.1 ps at SS against 350 ps. Both margins are thin, and
-  the skew depends on the ECO's flavour swaps of four west-side trunk
-  buffers, which also set ``clk_core_out``'s latency.
-- Setup inside the block keeps 1.97 ps at SS in FULL, and hold 4.2 ps at
-  FF. Flat timing at the chip may read hold a few picoseconds worse than
-  the block alone, so the chip should time the block flat with its SPEF
-  before tape-out.
+  71.1 ps at SS in FULL and REDUCED on sign-off's parasitics of route-l1h
+  (60.6 ps at TT, 58.0 ps at FF), within the project's 80 ps, and the
+  insertion is 319.4 ps at SS in REDUCED (314.7 ps in FULL) against
+  350 ps. The skew margin is thin. The routed ECO's skew step swapped no
+  clock buffer on route-l1h.
+- Setup inside the block keeps +37.8 ps at SS in FULL (+250.2 ps in
+  REDUCED and SHIFT), and hold +4.3 ps at FF (+6.9 ps in SHIFT), as the
+  sign-off run of route-l1h reads them. Flat timing at the chip may read
+  hold a few picoseconds worse than the block alone, so the chip should
+  time the block flat with its SPEF before tape-out.
 - The 470 ps bound at the mux output is not judged by the sign-off
   command, which reports register clock pins only. Static timing without
-  derate (``make check-mux-phase``) gives 470.95 to 472.45 ps for both
-  phases at SS, TT and FF, and the timed rate-switch run saw 471.04 ps at
-  the least.
-- The frame store SRAM clocks reach their pins within 3.2 ps of the
-  registers' mean at FF, and the force store SRAM clocks 20.3 to 25.2 ps
-  ahead, where the specification asks for 50 ps. Hold repair covers their
-  pins, and sign-off passes them.
+  derate (``make check-mux-phase``) on route-l1h gives 470.80 to
+  472.60 ps for both phases at SS, TT and FF in FULL, and 623.23 ps or
+  more in REDUCED. The timed rate-switch run saw 470.90 ps at the least
+  over its 18 runs at SS and FF.
+- At FF the frame store SRAM clocks reach their pins between 13.3 ps ahead
+  of and 3.4 ps after the registers' mean, and the force store SRAM clocks
+  13.6 to 20.2 ps ahead, where the specification asks for 50 ps. Hold
+  repair covers their pins, and sign-off passes them.
 - The low phase of ``clk_core_out`` at the pin is shorter than that of the
   mux output by the tree's duty distortion, down to 453.6 ps at SS in FULL
   (see The core clock for the neighbours).
@@ -842,7 +838,7 @@ Refreshing the figures
 Every figure marked as measured is printed by ``scripts/port_latency.tcl``
 from a routed database and its SPEF, from the repository root::
 
-    ODB=build/soe/6_final.odb SPEF=build/soe/views/soe.spef RUN=route-l1f \
+    ODB=build/soe/6_final.odb SPEF=build/soe/views/soe.spef RUN=route-l1h \
       openroad -no_splash -no_init -threads 2 -exit scripts/port_latency.tcl
 
 ``RUN`` names the run in the output. ``MODES`` (FULL, REDUCED and SHIFT by
@@ -852,6 +848,6 @@ group and one by one, the signal wires and supply shapes over the
 keep-out, the M9 straps of each rail with the contact rows they cover,
 and for each mode and corner the ``clk_core_out`` edges and the mean
 register arrival of every clock. Each mode and corner is timed in a
-session of its own. For route-l1d the script took 9.6 minutes in all on
+session of its own. For route-l1h the script took 5.8 minutes in all on
 two threads. The script exits non-zero and names the missing figure when
 an input cannot be read or a figure cannot be measured.
