@@ -8,6 +8,8 @@ RESET_SWEEP_DIR ?= $(SIM_DIR)/reset_sweep
 RESET_SWEEP_CORNERS ?= SS FF
 RESET_SWEEP_SWEEPS ?= core ring
 RESET_SWEEP_STEP_PS ?= 10
+RESET_SWEEP_FIRST_PS ?= 0
+RESET_SWEEP_LAST_PS ?= 999
 RESET_SWEEP_SLICES ?= 2
 RESET_SWEEP_SEED ?= 1
 RESET_SWEEP_MUX ?= u_clk_mux.u_nand
@@ -27,7 +29,8 @@ RESET_SWEEP_RUNS = $(foreach sweep,$(RESET_SWEEP_SWEEPS),$(foreach corner,$(RESE
 RESET_SWEEP_INPUTS = $(NETLIST) $(TIMED_ODB) $(if $(RESET_SWEEP_ESTIMATE),,$(foreach corner,$(RESET_SWEEP_CORNERS),$(TIMED_SPEF_$(corner))))
 RESET_SWEEP_VARS = NETLIST=$(NETLIST) TIMED_ODB=$(TIMED_ODB) $(foreach corner,$(RESET_SWEEP_CORNERS),TIMED_SPEF_$(corner)=$(TIMED_SPEF_$(corner))) \
 	RESET_SWEEP_DIR=$(RESET_SWEEP_DIR) RESET_SWEEP_CORNERS="$(RESET_SWEEP_CORNERS)" RESET_SWEEP_SWEEPS="$(RESET_SWEEP_SWEEPS)" \
-	RESET_SWEEP_STEP_PS=$(RESET_SWEEP_STEP_PS) RESET_SWEEP_SLICES=$(RESET_SWEEP_SLICES) RESET_SWEEP_SEED=$(RESET_SWEEP_SEED) \
+	RESET_SWEEP_STEP_PS=$(RESET_SWEEP_STEP_PS) RESET_SWEEP_FIRST_PS=$(RESET_SWEEP_FIRST_PS) RESET_SWEEP_LAST_PS=$(RESET_SWEEP_LAST_PS) \
+	RESET_SWEEP_SLICES=$(RESET_SWEEP_SLICES) RESET_SWEEP_SEED=$(RESET_SWEEP_SEED) \
 	RESET_SWEEP_MUX=$(RESET_SWEEP_MUX) RESET_SWEEP_TIMEOUT=$(RESET_SWEEP_TIMEOUT) RESET_SWEEP_ESTIMATE=$(RESET_SWEEP_ESTIMATE)
 
 .PHONY: sim-reset-sweep-timed reset-sweep-runs
@@ -36,7 +39,9 @@ RESET_SWEEP_VARS = NETLIST=$(NETLIST) TIMED_ODB=$(TIMED_ODB) $(foreach corner,$(
 # corner's SPEF. Event k of a sweep falls k steps of RESET_SWEEP_STEP_PS after a clk_link rise and
 # as far into the pll_hi period, scaled, so one sweep crosses both cycles. Each sweep is cut into
 # RESET_SWEEP_SLICES runs that interleave their offsets. RESET_SWEEP_ESTIMATE=placement takes
-# the parasitics from the placement of TIMED_ODB in place of the SPEF files.
+# the parasitics from the placement of TIMED_ODB in place of the SPEF files. RESET_SWEEP_FIRST_PS
+# and RESET_SWEEP_LAST_PS narrow the offsets to part of the clk_link cycle, for finer steps
+# across the window in which a reset path reaches the registers of a domain.
 sim-reset-sweep-timed:
 	@for file in $(RESET_SWEEP_INPUTS); do \
 	  test -f $$file || { echo "FAIL $$file not found"; exit 1; }; \
@@ -47,7 +52,8 @@ sim-reset-sweep-timed:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -f scripts/reset_sweep.mk -j$(RESET_SWEEP_THREADS) reset-sweep-runs $(RESET_SWEEP_VARS); status=$$?; \
 	python3 scripts/reset_sweep_summary.py --dir $(RESET_SWEEP_DIR) --corners $(RESET_SWEEP_CORNERS) \
-	  --sweeps $(RESET_SWEEP_SWEEPS) --step-ps $(RESET_SWEEP_STEP_PS) --slices $(RESET_SWEEP_SLICES); summary=$$?; \
+	  --sweeps $(RESET_SWEEP_SWEEPS) --step-ps $(RESET_SWEEP_STEP_PS) --first-ps $(RESET_SWEEP_FIRST_PS) \
+	  --last-ps $(RESET_SWEEP_LAST_PS) --slices $(RESET_SWEEP_SLICES); summary=$$?; \
 	echo "sim-reset-sweep-timed: $$(( $$(date +%s) - start )) s on $(RESET_SWEEP_THREADS) threads"; \
 	[ $$status -eq 0 ] && [ $$summary -eq 0 ]
 
@@ -81,7 +87,8 @@ $(RESET_SWEEP_DIR)/runs/%.log: $(RESET_SWEEP_DIR)/bench.vvp
 	@start=$$(date +%s); \
 	slice=$(word 3,$(subst _, ,$*)); \
 	timeout -k 10 $(RESET_SWEEP_TIMEOUT) vvp -n $(RESET_SWEEP_DIR)/bench.vvp -sdf-warn +sdf=$(RESET_SWEEP_DIR)/sim/$(word 1,$(subst _, ,$*)) \
-	  +sweep=$(word 2,$(subst _, ,$*)) +first_ps=$$(( (slice - 1) * $(RESET_SWEEP_STEP_PS) )) \
+	  +sweep=$(word 2,$(subst _, ,$*)) +first_ps=$$(( $(RESET_SWEEP_FIRST_PS) + (slice - 1) * $(RESET_SWEEP_STEP_PS) )) \
+	  +last_ps=$(RESET_SWEEP_LAST_PS) \
 	  +stride_ps=$$(( $(RESET_SWEEP_SLICES) * $(RESET_SWEEP_STEP_PS) )) +seed=$(RESET_SWEEP_SEED) > $@.part 2>&1; \
 	echo "exit status $$?" >> $@.part; \
 	echo "run time $$(( $$(date +%s) - start )) s" >> $@.part; \

@@ -9,6 +9,7 @@ LINK_PERIOD_PS = 1000
 EVENT = re.compile(r"^event (\d+): (\w+) fall (\d+) ps after a clk_link rise and ([\d.]+) ps after a pll_hi rise, at ([\d.]+) ns")
 FAILURE = re.compile(r"^FAIL (?:event (\d+) \((\w+) at clk_link (\d+) ps, clk_core ([\d.]+) ps\)|bring-up), ([^:]+): (.*) at ([\d.]+) ns$")
 VERDICT = re.compile(r"^RESET SWEEP (PASS|FAIL)")
+HELD = re.compile(r"^event (\d+): frame held at (\d+) words at the fall, FRAME_WORDS (\d+) back in the core")
 
 # the four ways the old asynchronous assertion went wrong, by the check that sees them
 CASES = {
@@ -17,11 +18,12 @@ CASES = {
     "host receive": "host receive",
     "force bus": "force bus",
     "frame length": "configuration",
+    "torn configuration": "configuration",
 }
 
 
-def expected_offsets(step, slices, slice_number):
-    return list(range((slice_number - 1) * step, LINK_PERIOD_PS, slices * step))
+def expected_offsets(first, last, step, slices, slice_number):
+    return list(range(first + (slice_number - 1) * step, last + 1, slices * step))
 
 
 def main():
@@ -30,6 +32,8 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--sweeps", nargs="+", required=True)
     parser.add_argument("--step-ps", type=int, required=True)
+    parser.add_argument("--first-ps", type=int, default=0)
+    parser.add_argument("--last-ps", type=int, default=LINK_PERIOD_PS - 1)
     parser.add_argument("--slices", type=int, required=True)
     args = parser.parse_args()
 
@@ -57,11 +61,12 @@ def main():
                 if not os.path.exists(path):
                     problems.append("%s: no run log" % name)
                     continue
-                wanted = expected_offsets(args.step_ps, args.slices, slice_number)
+                wanted = expected_offsets(args.first_ps, args.last_ps, args.step_ps, args.slices, slice_number)
                 annotated = False
                 verdict = None
                 status = None
                 seen = []
+                held = []
                 sdf_messages = []
                 for line in open(path, errors="replace"):
                     line = line.rstrip("\n")
@@ -92,6 +97,9 @@ def main():
                     match = VERDICT.match(line)
                     if match:
                         verdict = line
+                    match = HELD.match(line)
+                    if match:
+                        held.append((int(match.group(1)), int(match.group(2)), int(match.group(3))))
                 if not annotated:
                     problems.append("%s: no annotation" % name)
                 if sdf_messages:
@@ -104,6 +112,15 @@ def main():
                     problems.append("%s: %d events at offsets other than the %d expected" % (name, len(seen), len(wanted)))
                 if verdict is not None and verdict.startswith("RESET SWEEP FAIL"):
                     problems.append("%s: %s" % (name, verdict))
+
+                # a ring event proves nothing about a torn FRAME_WORDS unless a frame sat one word short
+                if sweep == "ring":
+                    short = [event for event, words, limit in held if words != limit - 1]
+                    if len(held) != len(seen):
+                        problems.append("%s: %d ring events, %d with the frame held at the fall" % (name, len(seen), len(held)))
+                    if short:
+                        problems.append("%s: %d ring events without a frame one word short at the fall, first event %d"
+                                        % (name, len(short), short[0]))
             total_events += len(events)
             failed = sorted({offset for kind in failures for offset in failures[kind]})
             print("%s %s: %d events, clk_link offsets %s ps, %d failed; run times %s s"

@@ -120,6 +120,7 @@ module reset_sweep_timed_tb;
   string sweep = "";
   int seed = 1;
   int first_ps = 0;
+  int last_ps = 999;
   int stride_ps = 10;
 
   longint unsigned rng_state = 64'h9e37_79b9_7f4a_7c15;
@@ -497,6 +498,8 @@ module reset_sweep_timed_tb;
 
   // ring resets, kept so that a frame judged later is laid to the reset it crossed
   real ring_fall [MAX_EVENTS];
+  int ring_fall_fill [MAX_EVENTS];
+  int ring_fall_word [MAX_EVENTS];
   real ring_landed [MAX_EVENTS];
   int ring_reset_event [MAX_EVENTS];
   string ring_label [MAX_EVENTS];
@@ -522,14 +525,26 @@ module reset_sweep_timed_tb;
     real started;
     real ended;
     bit long_allowed;
+    int held;
     int j;
     started = word_time[checked_base % WORDS];
     ended = word_time[(checked_base + length - 1) % WORDS];
     long_allowed = 1'b0;
-    for (j = 0; j < ring_resets; j++)
+    held = -1;
+    for (j = 0; j < ring_resets; j++) begin
       if (ended >= ring_fall[j] && (ring_landed[j] < 0.0 || started <= ring_landed[j]))
         long_allowed = 1'b1;
-    if (length < FRAME_WORDS)
+      if (ring_fall_fill[j] == length && ring_fall_word[j] == checked_base + length)
+        held = j;
+    end
+
+    // A frame held short through a ring reset can only close there if the core read a FRAME_WORDS
+    // below both its old value and the reset value 256 at one edge.
+    if (length < FRAME_WORDS && held >= 0)
+      problem_in(ring_reset_event[held], ring_label[held], "torn configuration",
+                 $sformatf("frame %0d closed at the %0d words held through the ring reset, so the core read FRAME_WORDS as neither %0d nor 256",
+                           checked_frame, length, FRAME_WORDS));
+    else if (length < FRAME_WORDS)
       frame_problem(ended, $sformatf("frame %0d ended after %0d words, FRAME_WORDS is %0d", checked_frame, length, FRAME_WORDS));
     else if (length > FRAME_WORDS && !long_allowed)
       problem("frame length", $sformatf("frame %0d has %0d words with FRAME_WORDS %0d and no ring reset", checked_frame, length, FRAME_WORDS));
@@ -933,13 +948,15 @@ module reset_sweep_timed_tb;
   endfunction
 
   // Called just after a clk_link rise. The fall comes link_offset after the rise lead cycles on,
-  // and pll_hi is stretched once so that its last rise before the fall lies core_offset ahead.
-  task automatic place_fall(input string signal, input int link_offset, input real core_offset, input int lead);
+  // and pll_hi is stretched once so that its last rise before the fall lies core_offset ahead,
+  // with steady whole periods between the stretch and that rise.
+  task automatic place_fall(input string signal, input int link_offset, input real core_offset, input int lead,
+                            input int steady);
     real fall;
     real link_phase;
     real core_phase;
     fall = link_rise_time + 2.0 * lead * link_half + link_offset / 1000.0;
-    hi_wanted_rise = fall - core_offset / 1000.0;
+    hi_wanted_rise = fall - core_offset / 1000.0 - steady * 2.0 * hi_half;
     #(fall - $realtime);
     #0;
     link_phase = phase($realtime, link_rise_time, 2.0 * link_half);
@@ -959,6 +976,8 @@ module reset_sweep_timed_tb;
   endtask
 
   // both resets at once bring the block and the adapter back to a known state after a failure
+  int problems_recovered = 0;
+
   task automatic recover();
     armed = 1'b0;
     $display("recovery after %s: core and link reset at %0.3f ns", event_label, $realtime);
@@ -973,6 +992,7 @@ module reset_sweep_timed_tb;
     repeat (150) @(posedge clk_link);
     wait (drops_pending == 0);
     armed = 1'b1;
+    problems_recovered = problems;
   endtask
 
   // With lk_tx streaming, a host packet is started so that its last flit is offered at the first
@@ -1008,7 +1028,7 @@ module reset_sweep_timed_tb;
     // Strobes run from just before the fall until the table sent after the release is seen, so
     // that the table made active at the last swap still has entries at the fall.
     strobe_on = 1'b1;
-    place_fall("core_rst_n", link_offset, core_offset, FALL_LEAD);
+    place_fall("core_rst_n", link_offset, core_offset, FALL_LEAD, 0);
     hold_credits = 1'b1;
     core_rst_n = 1'b0;
     bus_busy = fb_valid_sampled && {fb_mask_sampled, fb_value_sampled} != '0;
@@ -1050,6 +1070,13 @@ module reset_sweep_timed_tb;
       recover();
   endtask
 
+  // The clk_core edge that meets a ring fall at the RW registers comes from a pll_hi rise some
+  // periods earlier: on a placed netlist the unbuffered clock net alone takes up to 19 ns. pll_hi
+  // therefore runs unstretched for RING_STEADY periods before the fall, so that core_offset is the
+  // phase of the fall at every register of the domain.
+  localparam int RING_FALL_LEAD = 32;
+  localparam int RING_STEADY = 30;
+
   // The frame under way is held one word short of FRAME_WORDS through the ring reset, while the
   // core's FRAME_WORDS is back at 256, and judged when it reaches lk_tx.
   task automatic ring_event(input int link_offset, input real core_offset);
@@ -1057,6 +1084,11 @@ module reset_sweep_timed_tb;
     int waited;
     logic [31:0] reply;
     bit ok;
+
+    // A frame is judged only when the next one reaches lk_tx, so a frame closed at the wrong
+    // length shows after its event has ended and leaves the source out of step with the core.
+    if (problems > problems_recovered)
+      recover();
     waited = 0;
     while (frame_fill == FRAME_WORDS - 1 && waited < 1000) begin
       @(posedge clk_core_out);
@@ -1069,9 +1101,11 @@ module reset_sweep_timed_tb;
     end
     @(posedge clk_link);
     #0.01;
-    place_fall("ring_rst_n", link_offset, core_offset, FALL_LEAD);
+    place_fall("ring_rst_n", link_offset, core_offset, RING_FALL_LEAD, RING_STEADY);
     reset = ring_resets;
     ring_fall[reset] = $realtime;
+    ring_fall_fill[reset] = frame_fill;
+    ring_fall_word[reset] = words_accepted;
     ring_landed[reset] = -1.0;
     ring_reset_event[reset] = event_index;
     ring_label[reset] = event_label;
@@ -1133,16 +1167,18 @@ module reset_sweep_timed_tb;
       fatal("+sweep must be core or ring");
     if (!$value$plusargs("first_ps=%d", first_ps))
       first_ps = 0;
+    if (!$value$plusargs("last_ps=%d", last_ps))
+      last_ps = 999;
     if (!$value$plusargs("stride_ps=%d", stride_ps))
       stride_ps = 10;
-    if (stride_ps < 1 || first_ps < 0 || first_ps >= 1000)
-      fatal($sformatf("offsets from %0d ps in steps of %0d ps do not fit the clk_link period", first_ps, stride_ps));
+    if (stride_ps < 1 || first_ps < 0 || last_ps < first_ps || last_ps >= 1000)
+      fatal($sformatf("offsets from %0d to %0d ps in steps of %0d ps do not fit the clk_link period", first_ps, last_ps, stride_ps));
     if (!$value$plusargs("sdf=%s", sdf_folder))
       fatal("no +sdf folder given");
     `SDF_ANNOTATE(sdf_folder)
     $display("annotated %0d SDF parts from %s", `SDF_PARTS, sdf_folder);
     $display("sweep %s: clk_link offsets %0d to %0d ps in steps of %0d ps, clk_core offsets scaled to the pll_hi period, seed %0d",
-             sweep, first_ps, first_ps + (999 - first_ps) / stride_ps * stride_ps, stride_ps, seed);
+             sweep, first_ps, first_ps + (last_ps - first_ps) / stride_ps * stride_ps, stride_ps, seed);
 
     // bring-up
     #20.37;
@@ -1181,7 +1217,7 @@ module reset_sweep_timed_tb;
     $display("bring-up done at %0.3f ns", $realtime);
 
     // events
-    for (offset = first_ps; offset < 1000; offset += stride_ps) begin
+    for (offset = first_ps; offset <= last_ps; offset += stride_ps) begin
       if (sweep == "ring")
         ring_event(offset, offset * 2.0 * hi_half);
       else
