@@ -9,7 +9,7 @@ the ``credit_starve`` bench run, and R10 from the short clock phase that
 the ``rate_switch`` run excused in core resets. Each fix is part of the
 specification. The status column gives what has run so far. A bench run
 named there passes on the RTL. The routed figures come from the layout of
-record, route-l1g, where sign-off's ``gatesim`` check ran every bench run on
+record, route-l1h, where sign-off's ``gatesim`` check ran every bench run on
 the final netlist.
 
 .. list-table:: Findings
@@ -445,10 +445,11 @@ failing cases. Its fix is in the specification (Resets) and the RTL.
      - ``make sim-reset-sweep-timed``, a timed simulation of the netlist
        with the fall of each reset swept across a ``clk_link`` and a
        ``clk_core`` cycle under traffic. The bench's reset runs.
-     - The sweep fails on the netlist before the repair in every core
-       run (torn force vectors, a lost host table, a stalled VC) and
-       passes 400 falls on route-l1g. The ring sweep passes on both, so
-       the torn configuration is argued from the RTL only.
+     - The sweep fails on the netlist before the repair, after its clock
+       tree, in every run (torn force vectors, a lost host table, a stray
+       drop, a stalled VC and a torn ``FRAME_WORDS``) and passes 400 falls
+       on route-l1h. Torn ``STOP_MASK`` and ``VC_MASK`` values are argued
+       from the RTL only.
 
 Bench results
 -------------

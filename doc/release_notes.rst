@@ -15,10 +15,9 @@ records in ``runs/`` hold the detail of every build named here.
      - layout
      - sign-off verdict
    * - 1.3
-     - not tagged, main
-     - route-l1g, built from synthesis
-     - SIGNOFF FAIL on ``electrical`` alone (16 clock-gate enable pins
-       over the slew limit), listed in ``signoff/pending``
+     - tag ``v1.3``
+     - route-l1h, built from synthesis
+     - SIGNOFF PASS
    * - 1.2.1
      - tag ``v1.2.1`` (``d80725d``)
      - eco-clear, handed over
@@ -57,21 +56,22 @@ traffic (``make sim-reset-sweep-timed``), and it fails on the netlist
 before the repair.
 
 The counter-clear revision of release 1.2 is now part of ``rtl/`` and
-``tb/``, so the layout, route-l1g, is built from synthesis with no ECO
-stage. The ECO scripts in ``eco/`` and ``signoff/soe-eco.toml`` build
-eco-clear only from a checkout of ``v1.2.1``. The global-route stage
-repairs slew once more on its final routes, because one clock-gate enable
-net of the first build came out over the limit after routing.
+``tb/``, so the layout is built from synthesis with no ECO of the RTL. The
+ECO scripts in ``eco/`` and ``signoff/soe-eco.toml`` build eco-clear only
+from a checkout of ``v1.2.1``.
 
-Sign-off fails on route-l1g on one check, the slew of one clock-gate
-enable net (383 ps against 320 ps at SS), so release 1.3 is not signed off
-and not tagged. A second repair of the net at the global-route stage fixed
-it but rerouted the clock tree out of its slew limit, and that build was
-not kept (run record "Retimed reset assertion and the seventh routed layout
-(route-l1g)").
+The first layout of these sources, route-l1g, failed sign-off on the slew
+of one clock-gate enable net (383 ps against 320 ps at SS), which the
+global-route stage had repaired on its first routes and its later sessions
+routed longer (run record "Retimed reset assertion and the seventh routed
+layout (route-l1g)"). A new stage after detailed routing buffers each
+signal net that a flavour swap cannot bring under 300 ps at SS and routes
+it incrementally on the routed database. It gave route-l1h one BUFx6f on
+that net, and sign-off passes route-l1h (run record "Slew repair on the
+routed database (route-l1h)").
 
-The power and area re-spin waits for this release. Its unfinished work is
-kept as a patch under ``respin/`` and is not built.
+The power and area re-spin comes after this release. Its unfinished work
+is kept as a patch under ``respin/`` and is not built.
 
 Release 1.2.1
 -------------

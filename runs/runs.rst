@@ -311,7 +311,7 @@ given separately.
      - :doc:`eco_clear`
    * - route-l1g
      - 1
-     - ``make -j3 final views report`` from an empty build folder on commit 1c0243e (retimed reset, counter clear in the RTL), then ``make -j3 signoff SIGNOFF_ARGS=--record``: SIGNOFF FAIL on ``electrical`` alone (16 clock-gate enable pins at up to 383 ps at SS), own checks 11 passed; the layout of record
+     - ``make -j3 final views report`` from an empty build folder on commit 1c0243e (retimed reset, counter clear in the RTL), then ``make -j3 signoff SIGNOFF_ARGS=--record``: SIGNOFF FAIL on ``electrical`` alone (16 clock-gate enable pins at up to 383 ps at SS), own checks 11 passed; replaced by route-l1h
      - +37.9 (sign-off)
      - 0
      - +4.3 (sign-off)
@@ -331,6 +331,17 @@ given separately.
      - 
      - 7,475 cells (sign-off)
      - :doc:`route_l1g`
+   * - route-l1h
+     - 1
+     - route-l1g's flow from an empty build folder (``make route`` on commit a56a844) with the slew repair stage (``make route-slew`` on 3d3a762: one BUFx6f on the clock-gate enable net), then ``make -j3 signoff SIGNOFF_ARGS=--record``: SIGNOFF PASS soe 28, own checks passed; the layout of record
+     - +37.8 (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - 0
+     - 0 markers after routing and after the slew stage, sign-off drc, lvs and routing passed
+     - 43,550 + 4,428 taps
+     - 7,475 cells (sign-off)
+     - :doc:`route_l1h`
 
 The bench, mutant and model-checking runs are recorded in
 :doc:`bench_bringup`, :doc:`bench_results` and :doc:`protocol_models`.
