@@ -126,6 +126,14 @@ run was stopped and the row removed (``c78df9f``). The third gave:
      - 320,828 um
      - 320,826 um
 
+The slew stage's check was changed after this run (commit ``773a966``,
+the message names the missing net itself and the limit can be set). The
+stage run again with it in a scratch folder gave the same database,
+sha256 ``0a431ce6...``, which the flavour-swap ECO's digest records, so no
+later stage was built again. ``signoff run signoff/soe.toml --release`` on
+the same build folder at commit ``3a199e2`` gave SIGNOFF PASS with 29
+checks, its record equal to ``runs/signoff.csv``.
+
 Own checks
 ----------
 
