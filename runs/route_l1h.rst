@@ -232,7 +232,10 @@ before a ``clk_core`` edge and the rest after it tears the value. On
 failed 18 and 9 events at SS and FF on ``a3360c2`` and none on
 ``a56a844``.
 
-The torn ``STOP_MASK`` and ``VC_MASK`` cases are not shown at the ports.
+After a failed ring event the bench resets the block and the adapter to
+recover, and that discards the frame of the next event, so inside a
+failing window only every other event is judged. The torn ``STOP_MASK``
+and ``VC_MASK`` cases are not shown at the ports.
 The sweep keeps ``VC_MASK`` at 0xFF, and a torn ``STOP_MASK`` would show
 only with a swap starting in the cycle of the tear. ``link_rst_n`` is not
 swept.
